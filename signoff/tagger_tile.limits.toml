@@ -1,0 +1,26 @@
+# Tile of the jet tagger: limits of the specification
+kind = "block"
+kit = "asap7"
+
+# planned 26,000 cells at 24 lanes; ceiling at twice the estimate
+cells = 52000
+
+[limits]
+# 3% static drop per rail, shared as 1% in the tile and 2% at the top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
