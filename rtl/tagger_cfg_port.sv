@@ -1,3 +1,8 @@
+// The cfg_clk side of the register port. A request from the master is
+// captured into the xfer_* registers and held as a four-phase level towards
+// the core, whose acknowledge comes back through a synchronizer. Read data is
+// a clk-domain register that is stable while the acknowledge is up, so it is
+// sampled here only after the synchronized acknowledge has been seen.
 module tagger_cfg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n_sync,
@@ -19,11 +24,57 @@ module tagger_cfg_port (
   input  logic [31:0] xfer_rdata
 );
 
-  assign cfg_ack = 1'b0;
-  assign cfg_rdata = '0;
-  assign xfer_req = 1'b0;
-  assign xfer_we = 1'b0;
-  assign xfer_addr = '0;
-  assign xfer_wdata = '0;
+  logic ack_sync;
+  logic port_idle;
+  logic start;
+  logic done;
+  logic release_ack;
+
+  tagger_sync #(.WIDTH(1)) u_ack_sync (
+    .clk (cfg_clk),
+    .d   (xfer_ack),
+    .q   (ack_sync)
+  );
+
+  // A new transfer waits until the core has dropped its acknowledge, which
+  // also covers the return to idle after a reset of this side alone.
+  assign port_idle = !xfer_req && !cfg_ack;
+  assign start = port_idle && cfg_req && !ack_sync;
+  assign done = xfer_req && !cfg_ack && ack_sync;
+  assign release_ack = cfg_ack && !cfg_req;
+
+  // handshake state
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n_sync) begin
+      xfer_req <= 1'b0;
+      cfg_ack <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      if (start) begin
+        xfer_req <= 1'b1;
+      end else if (release_ack) begin
+        xfer_req <= 1'b0;
+      end
+
+      if (done) begin
+        cfg_ack <= 1'b1;
+        cfg_rdata <= xfer_rdata;
+      end else if (release_ack) begin
+        cfg_ack <= 1'b0;
+        cfg_rdata <= '0;
+      end
+    end
+  end
+
+  // The request fields have no reset. The core may still be sampling them
+  // for a short time after this side is reset, so they change only when a
+  // new transfer starts.
+  always_ff @(posedge cfg_clk) begin
+    if (start) begin
+      xfer_we <= cfg_we;
+      xfer_addr <= cfg_addr;
+      xfer_wdata <= cfg_wdata;
+    end
+  end
 
 endmodule

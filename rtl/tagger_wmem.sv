@@ -1,3 +1,4 @@
+// Weight SRAM wrapper with the hub register of the weight broadcast
 module tagger_wmem (
   input  logic         clk,
   input  logic         rst_n_core,
@@ -18,8 +19,40 @@ module tagger_wmem (
   output logic [255:0] w_word_hub
 );
 
-  assign port_done = 1'b0;
-  assign port_rdata = '0;
-  assign w_word_hub = '0;
+  logic         sram_ce;
+  logic         sram_we;
+  logic [5:0]   sram_addr;
+  logic [255:0] sram_rdata;
+
+  // A register port access is only issued while the engine is idle, so it
+  // takes the SRAM if the two ever meet.
+  assign sram_ce = port_req || seq_rd_en;
+  assign sram_we = port_req && port_we;
+  assign sram_addr = port_req ? port_row : seq_rd_addr;
+
+  fakeram7_64x256 u_sram (
+    .clk     (clk),
+    .ce_in   (sram_ce),
+    .we_in   (sram_we),
+    .addr_in (sram_addr),
+    .wd_in   (port_wdata),
+    .rd_out  (sram_rdata)
+  );
+
+  // port answer
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      port_done <= 1'b0;
+    end else begin
+      port_done <= port_req;
+    end
+  end
+
+  assign port_rdata = sram_rdata;
+
+  // broadcast hub
+  always_ff @(posedge clk) begin
+    w_word_hub <= sram_rdata;
+  end
 
 endmodule
