@@ -1,0 +1,219 @@
+// Stores of the tile: the own constituent and its input vector, the
+// particle-ID bias and constant registers, the feature banks h, q and o, and
+// the k_word, v_word and x_word output registers. Projection results arrive
+// from every group in their ln5 stage and value sums in their ln6 stage. Each
+// h bank has its own clock gate, opened only in a cycle that writes it.
+module tile_state
+  import tagger_sched_pkg::*;
+#(
+  parameter int GROUPS = G
+) (
+  input  logic                        clk,
+  input  logic                        scan_en,
+
+  // clones and decoded fields at the load cycle
+  input  logic [255:0]                word,
+  input  logic [36:0]                 c_own,
+  input  logic                        cload,
+  input  logic                        pidb0,
+  input  logic                        pidb1,
+  input  logic                        constld,
+  input  logic                        xload,
+  input  logic [1:0]                  xbank,
+
+  // projection results
+  input  logic [GROUPS-1:0]           wr_h,
+  input  logic [GROUPS-1:0]           wr_pad,
+  input  logic [GROUPS-1:0]           wr_q,
+  input  logic [GROUPS-1:0]           wr_k,
+  input  logic [GROUPS-1:0]           wr_v,
+  input  logic [GROUPS-1:0]           wr_cls,
+  input  logic [GROUPS-1:0]           wr_layer,
+  input  logic [GROUPS-1:0][1:0]      wr_bank,
+  input  logic [GROUPS-1:0][2:0]      wr_row,
+  input  logic [GROUPS-1:0][7:0]      wr_data,
+
+  // value sums
+  input  logic [GROUPS-1:0]           wr_o,
+  input  logic [GROUPS-1:0]           wr_o_layer,
+  input  logic [GROUPS-1:0][63:0]     wr_o_data,
+
+  // operand vectors
+  output logic [36:0]                 st_c,
+  output logic [63:0]                 e_vector,
+  output logic [63:0]                 st_pidb,
+  output logic [NB_H-1:0][63:0]       h_banks,
+  output logic [1:0][63:0]            st_q,
+  output logic [1:0][63:0]            st_o,
+
+  // constants
+  output logic [13:0][3:0]            st_shift,
+  output logic [3:0][7:0]             st_coef,
+
+  // tile outputs
+  output logic [63:0]                 st_k_word,
+  output logic [63:0]                 st_v_word,
+  output logic [72:0]                 st_x_word
+);
+
+  logic [2:0][7:0]    st_e;
+  logic [7:0]         st_cls;
+  logic [NB_H-1:0]    h_pad;
+  logic [7:0]         next_e_lpt;
+  logic [7:0]         next_e_deta;
+  logic [7:0]         next_e_dphi;
+  logic [1:0]         own_pid;
+  logic               pidb_load;
+  logic               own_padding;
+  logic               x_clk;
+
+  // sat8((x + 2) >> 2) of a 10-bit angle, given x[9:1]; bit 1 is the carry
+  // that the +2 pushes into bit 2, and bit 0 never matters
+  function automatic logic [7:0] quarter_sat8(input logic [8:0] upper);
+    logic [8:0] rounded;
+    rounded = {upper[8], upper[8:1]} + {8'd0, upper[0]};
+    if (!rounded[8] && rounded[7]) begin
+      return 8'h7f;
+    end
+    return rounded[7:0];
+  endfunction
+
+  // own constituent and input vector
+  always_comb begin
+    logic [13:0] pt;
+    logic [3:0]  lead;
+    logic [2:0]  mantissa;
+    pt = c_own[13:0];
+    lead = '0;
+    for (int i = 0; i < 14; i++) begin
+      if (pt[i]) begin
+        lead = 4'(i);
+      end
+    end
+    mantissa = 3'((pt << (4'd13 - lead)) >> 10);
+    next_e_lpt = (pt == 14'd0) ? 8'd0 : {1'b0, lead, mantissa};
+    next_e_deta = quarter_sat8(c_own[23:15]);
+    next_e_dphi = quarter_sat8(c_own[33:25]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (cload) begin
+      st_c <= c_own;
+      st_e[0] <= next_e_lpt;
+      st_e[1] <= next_e_deta;
+      st_e[2] <= next_e_dphi;
+    end
+  end
+
+  assign e_vector = {40'd0, st_e[2], st_e[1], st_e[0]};
+  assign own_padding = st_c[13:0] == 14'd0;
+
+  // particle-ID bias row
+  assign own_pid = st_c[35:34];
+  assign pidb_load = (pidb0 && !st_c[36]) || (pidb1 && st_c[36]);
+
+  always_ff @(posedge clk) begin
+    if (pidb_load) begin
+      st_pidb <= word[64*own_pid +: 64];
+    end
+  end
+
+  // constant word: shifts in bytes 0 to 13, pair coefficients in bytes 17 to 20
+  always_ff @(posedge clk) begin
+    if (constld) begin
+      for (int i = 0; i < 14; i++) begin
+        st_shift[i] <= word[8*i +: 4];
+      end
+      for (int i = 0; i < 4; i++) begin
+        st_coef[i] <= word[8*(17+i) +: 8];
+      end
+    end
+  end
+
+  // h banks
+  for (genvar b = 0; b < NB_H; b++) begin : g_h_bank
+    logic            bank_clk;
+    logic            bank_write;
+    logic [7:0]      row_write;
+    logic [63:0]     row_data;
+    logic            pad_write;
+    logic [7:0][7:0] st_h;
+    logic            st_h_pad;
+
+    always_comb begin
+      bank_write = 1'b0;
+      row_write = '0;
+      row_data = '0;
+      pad_write = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (wr_h[g] && wr_bank[g] == 2'(b)) begin
+          bank_write = 1'b1;
+          row_write[wr_row[g]] = 1'b1;
+          row_data[8*wr_row[g] +: 8] = row_data[8*wr_row[g] +: 8] | wr_data[g];
+          pad_write = pad_write | wr_pad[g];
+        end
+      end
+    end
+
+    tagger_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (bank_write),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      for (int r = 0; r < 8; r++) begin
+        if (row_write[r]) begin
+          st_h[r] <= row_data[8*r +: 8];
+        end
+      end
+      if (pad_write) begin
+        st_h_pad <= own_padding;
+      end
+    end
+
+    assign h_banks[b] = st_h;
+    assign h_pad[b] = st_h_pad;
+  end
+
+  // q, k_word, v_word and cls
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (wr_q[g]) begin
+        st_q[wr_layer[g]][8*wr_row[g] +: 8] <= wr_data[g];
+      end
+      if (wr_k[g]) begin
+        st_k_word[8*wr_row[g] +: 8] <= wr_data[g];
+      end
+      if (wr_v[g]) begin
+        st_v_word[8*wr_row[g] +: 8] <= wr_data[g];
+      end
+      if (wr_cls[g]) begin
+        st_cls <= wr_data[g];
+      end
+    end
+  end
+
+  // o, from the value sums
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (wr_o[g]) begin
+        st_o[wr_o_layer[g]] <= wr_o_data[g];
+      end
+    end
+  end
+
+  // x_word
+  tagger_clock_gate u_x_clock_gate (
+    .clk       (clk),
+    .enable    (xload),
+    .scan_en   (scan_en),
+    .gated_clk (x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    st_x_word <= {h_pad[xbank], st_cls, h_banks[xbank]};
+  end
+
+endmodule
