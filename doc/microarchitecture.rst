@@ -296,8 +296,11 @@ Constituent delivery
 
 * ``cpass`` at ``n``: ``c_bus`` carries constituent ``j`` of the jet
   admitted in this frame for the ``pv`` issued at ``n + 5 + j``.
-* The own constituents of the jet admitted at frame start ``F`` stand on
-  ``c_own`` from cycle ``F - 2`` (tile port time) until ``cload``.
+* The jet admitted at frame start ``F`` is known from cycle ``F + 1``
+  (``c_own_all`` of the input unit). One register near the input unit and
+  one repeater per half bring it to the tiles' ``c_own`` ports in cycle
+  ``F + 3``, where it stays until the next admission, so ``cload`` is at
+  offset 5 or later.
 
 Class head
 ~~~~~~~~~~
