@@ -1,0 +1,40 @@
+# gatesyn script: gatesyn tools/synth.tcl TOP OUT_DIR SDC THREADS SOURCES..
+lassign $argv top out sdc threads
+set sources [lrange $argv 4 end]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Libraries at the slow corner
+# The sequential file goes first, because the first library sets the units.
+# LVT is the default flavour and SLVT is offered where it pays.
+set lib_dir $platform/lib/NLDM
+foreach vt {L SL} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  foreach group {AO_ INVBUF_ OA_ SIMPLE_} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}${vt}VT_SS_nldm_2*.lib.gz]
+  }
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+flow_source $platform/setRC.tcl
+
+# Cells
+# Only DFFHQN flops stay, because each has an SDFH twin with the same QN
+# output for the scan swap. Clock gates come from the RTL alone.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# Registers keep their names, stored values and polarity for the
+# equivalence check and sign-off's register comparison.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set_thread_count $threads
+read_rtl -top $top {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out/stages
+report_results > $out/synth_results.txt
+report_cell_usage -flat > $out/synth_cells.txt
+report_estimate -path_count 4 > $out/synth_estimate.txt
+write_netlist $out/1_synth.v

@@ -1,0 +1,21 @@
+# Tools and the command behind each step; tools/README.rst gives versions
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Synthesis: TOP OUT_DIR SDC THREADS RTL..
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout: an OpenROAD script, with its settings in the environment
+LAYOUT = laypnr -exit -no_init -threads $(THREADS)
+
+# Log checks: a constraint that matched nothing fails the step
+CHECK_SYNTH_LOG = tools/hooks/check_log.sh synthesis
+CHECK_LAYOUT_LOG = tools/hooks/check_log.sh layout
+
+# Equivalence of a netlist or a placed database with the RTL
+EQUIVALENCE = tools/equivalence.sh
+
+# Versions go into every stage's content stamp.
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
