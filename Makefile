@@ -1,0 +1,25 @@
+# Jet tagger build: synthesis, layout and checks of each level
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+# Content stamps
+# A stage is skipped while its stamp holds the sha256 of its inputs and of
+# the tools' versions. The stamp goes before the stage runs and is written
+# again only when the stage succeeds, so a failed run is never taken as done.
+inputs_hash = { sha256sum $(1) 2>&1; $(TOOL_VERSIONS); } | sha256sum | cut -c1-64
+unchanged = test -f $(1) && test "$$(cat $(1))" = "$$($(call inputs_hash,$(2)))"
+seal = $(call inputs_hash,$(2)) > $(1)
+
+include flow/tile.mk
+
+.PHONY: help
+help:
+	@echo "make tile-synth     synthesis of the tile"
+	@echo "make tile-place     tile floorplan, scan and placement"
+	@echo "make tile-check     floorplan and scan targets of the placed tile"
+	@echo "make tile-early     early sign-off of the placed tile"
+	@echo "make tile-eqcheck   equivalence of the tile's netlists with the RTL"

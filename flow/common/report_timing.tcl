@@ -1,0 +1,48 @@
+# Timing of a saved stage at the slow corner, with the constraints as written
+# Writes REPORT_DIR/<stage>_timing.txt and <stage>_timing.json
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/stage.tcl
+
+set stage $::env(STAGE)
+read_db $::env(BUILD_DIR)/$stage.odb
+read_constraints
+estimate_parasitics -placement
+check_constraints
+
+set report $::env(REPORT_DIR)/${stage}_timing.txt
+
+# Ten worst paths, all in the clock's own group
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report
+
+# Worst slack by path group
+group_path -name input -from [all_inputs]
+group_path -name output -to [all_outputs]
+group_path -name clock_gate -to [get_pins -hierarchical */ENA]
+group_path -name register -from [all_registers] -to [all_registers]
+set groups {input output clock_gate register}
+set summary {}
+foreach group $groups {
+  set paths [find_timing_paths -path_delay max -path_group $group -group_path_count 1]
+  if {![llength $paths]} continue
+  set path [lindex $paths 0]
+  set slack [sta::time_sta_ui [$path slack]]
+  set start [get_full_name [$path startpoint]]
+  set end [get_full_name [$path pin]]
+  dict set summary $group [dict create slack $slack start $start end $end]
+}
+
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set out [open $report a]
+puts $out "\nWorst slack by path group (ps)"
+dict for {group entry} $summary {
+  puts $out [format "%-11s %8.1f  %s -> %s" $group [dict get $entry slack] [dict get $entry start] [dict get $entry end]]
+}
+puts $out [format "\nWNS %.1f ps, TNS %.1f ps" [expr {min(0, $wns)}] $tns]
+close $out
+
+set json [open $::env(REPORT_DIR)/${stage}_timing.json w]
+puts $json [format "{\"wns_ps\": %.2f, \"tns_ps\": %.2f, \"worst_slack_ps\": %.2f}" [expr {min(0, $wns)}] $tns $wns]
+close $json
+puts [format "%s: worst slack %.1f ps, TNS %.1f ps" $stage $wns $tns]
