@@ -1,0 +1,48 @@
+{
+  "top": "tagger",
+  "files": [
+    "rtl/tagger_sched_pkg.sv",
+    "rtl/tagger_tables_pkg.sv",
+    "rtl/tagger_clock_gate.sv",
+    "rtl/tile_lane.sv",
+    "rtl/tile_lane_group.sv",
+    "rtl/tile_pair.sv",
+    "rtl/tile_softmax.sv",
+    "rtl/tile_ports.sv",
+    "rtl/tile_ctrl.sv",
+    "rtl/tile_state.sv",
+    "rtl/tagger_tile.sv",
+    "rtl/tagger_sync.sv",
+    "rtl/tagger_cfg_port.sv",
+    "rtl/tagger_regs.sv",
+    "rtl/tagger_wmem.sv",
+    "rtl/tagger_input.sv",
+    "rtl/tagger_output.sv",
+    "rtl/tagger_seq.sv",
+    "rtl/tagger_exchange.sv",
+    "rtl/tagger_cls_head.sv",
+    "rtl/tagger.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tagger_tb",
+    "files": ["tb/tagger_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tagger_model.py",
+  "macros": ["fakeram7_64x256", "tagger_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top.mk", "sdc": ["constraints/tagger.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. A
+second reading of the plan added R2-1 to R2-3. Every row names the test or
+run in this repository that covers it. Test names are the testbench's runs
+(``+test=NAME``) and the schedule generator's proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One constituent a cycle on ``c_bus`` makes tile 15 wait 15 cycles
+       before it can embed, which the latency budget left out (LAT 279 to
+       282 at 24 lanes).
+     - high
+     - Each tile gets its own constituent whole on ``c_own``, so the
+       embedding starts at the frame boundary, and ``c_bus`` feeds only the
+       pair unit. LAT is derived by the schedule generator (271).
+     - ``workload`` and ``offsets`` (latency of every jet, every frame
+       alignment), goal ``bench_max_latency``, generator's LAT
+   * - DR-2
+     - A score has eight products but the lanes had no adder across them,
+       so each score pass finished seven cycles late (LAT about 297).
+     - high
+     - Lanes in groups of eight behind a carry-save tree with its register
+       stage; the pair bias is added at the tree output.
+     - bit-exact comparison in every run; worst slack per stage (stage
+       ``ln3``)
+   * - DR-3
+     - At I = 50 a jet's projections on all lanes met the previous jets'
+       value and key passes (40 lanes asked of 24).
+     - medium
+     - Modulo reservation table built by the generator: key projection
+       first, query inside the exchange, value projection during the key
+       pass; proof by enumeration of every admissible spacing.
+     - ``sched/schedule.py`` proof (seen to fail with ``--collide``);
+       ``workload`` at spacing exactly I
+   * - DR-4
+     - Per-jet state was sized for fewer jets than are in flight (pair
+       biases of jet n+1 overwrote jet n's ``b_2``).
+     - medium
+     - Every store sized from its lifetime in the table: pair store 3
+       banks, features 4, the rest one frame or less; banks follow the
+       frame count.
+     - ``offsets`` (spacing I + k for every k), ``workload``, generator's
+       bank check
+   * - DR-5
+     - The head's lanes were busy about 50 cycles a jet, which does not fit
+       I = 43 to 48.
+     - medium
+     - Each tile computes its own class score; the head only pools and
+       projects. Its timeline overlaps the next jet's gather without
+       sharing a register.
+     - ``workload`` at the chosen LANES; the head rows are resources of
+       the generator's proof
+   * - DR-6
+     - ln of a zero dR^2 or m^2 (every diagonal pair, padding, coincident
+       constituents) had no leading one.
+     - medium
+     - Zero detected before normalization and given the floor code -64.
+     - ``edge`` (coincident constituents, padding); diagonal pairs of
+       every jet
+   * - R2-1
+     - A constituent pass that starts at the first beat runs ahead of the
+       last beat, and one ``c_own`` register is needed by two jets at once
+       at some frame alignments.
+     - high
+     - The constituent pass runs inside the frame (offsets 6 to 21), after
+       admission, so every beat has arrived. The own-constituent register
+       is loaded at offset 5 and read until offset 21, within one frame.
+       Both are resources of the generator's proof.
+     - ``offsets`` and ``workload``; generator proof (register ``C``,
+       ``c_bus`` and ``pv``)
+   * - R2-2
+     - The drop rule did not say whether a dropped jet resets the spacing
+       reference.
+     - medium
+     - The spacing is measured from the last accepted jet (Interface,
+       Constituent stream).
+     - ``overrun`` (jets at 0, 10 and 50; an early jet and one exactly I
+       after the accepted jet)
+   * - R2-3
+     - Gaps in ``cin_valid`` inside a jet, or an early first beat, broke
+       admission and the fixed latency.
+     - medium
+     - A jet is four consecutive beats; a gap or an early first beat drops
+       it with the protocol-error flag and count.
+     - ``protocol``
+   * - R3-1
+     - With 24 lanes a greedy placement of the frame gave LAT 301 to 348,
+       over the bound, because projections met other jets' passes.
+     - high
+     - The schedule is solved by constraint programming
+       (``sched/solve.py``) for the lowest latency, 271.
+     - generator proof and ``workload``
+   * - R3-2
+     - At 16 lanes the frame is 75 cycles and the latency exceeds 280.
+     - low
+     - ``LANES = 24`` is the only admissible value of those built.
+     - Specification, Sizes and margins

@@ -1,0 +1,37 @@
+include = "signoff/tagger.limits.toml"
+design = "designs/tagger.json"
+
+[files]
+synth = "build/top/1_synth.v"
+def = "build/top/6_final.def"
+gds = "build/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tagger.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tagger_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "tagger_tile"
+lef = "build/tile/tagger_tile.lef"
+gds = "build/tile/6_final.gds"
+lib = { slow = "build/tile/tagger_tile_SS.lib", typical = "build/tile/tagger_tile_TT.lib", fast = "build/tile/tagger_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, synchronized in their own domain"
