@@ -1,0 +1,343 @@
+// Softmax unit with the two score rows. Scores are written one a cycle and a
+// running maximum over the non-padding keys follows them one cycle behind.
+// smx turns a complete row into the gaps M - s_j, then t and e, the sum S and
+// the reciprocal R with its exponent p, one step a cycle; every aw then forms
+// one UINT8 weight in two cycles.
+module tile_softmax
+  import tagger_sched_pkg::*;
+  import tagger_tables_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               sc_we,
+  input  logic               sc_row,
+  input  logic [3:0]         sc_idx,
+  input  logic signed [19:0] sc_val,
+  input  logic [1:0]         sc_pbank,
+  output logic [1:0]         pad_bank,
+  input  logic [15:0]        pad_bits,
+  input  logic               smx,
+  input  logic               smx_row,
+  input  logic [3:0]         shift_sm1,
+  input  logic [3:0]         shift_sm2,
+  input  logic               aw,
+  input  logic               aw_row,
+  input  logic [3:0]         aw_idx,
+  output logic [7:0]         weight
+);
+
+  // Carry-save tree sizes
+  function automatic int csa_rows(input int rows, input int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int csa_depth(input int rows);
+    int levels;
+    levels = 0;
+    while (csa_rows(rows, levels) > 2) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  // msb(S) and mant6(S)
+  function automatic logic [9:0] normalize(input logic [11:0] value);
+    logic [3:0]  position;
+    logic [17:0] padded;
+    position = '0;
+    for (int k = 0; k < 12; k++) begin
+      if (value[k]) begin
+        position = 4'(k);
+      end
+    end
+    padded = {value, 6'b0};
+    return {position, padded[5'(position) +: 6]};
+  endfunction
+
+  // Score rows
+  logic signed [19:0] row_score [2][16];
+  logic [15:0]        row_pad [2];
+
+  // The padding bits are read with each score, so the row needs no bank of its own
+  assign pad_bank = sc_pbank;
+
+  always_ff @(posedge clk) begin
+    if (sc_we) begin
+      row_score[sc_row][sc_idx] <= sc_val;
+      if (sc_idx == 4'd0) begin
+        row_pad[sc_row] <= pad_bits;
+      end
+    end
+  end
+
+  // Last score written
+  logic               last_valid;
+  logic               last_row;
+  logic               last_first;
+  logic               last_pad;
+  logic signed [19:0] last_score;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= sc_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_row <= sc_row;
+    last_first <= sc_idx == 4'd0;
+    last_pad <= pad_bits[sc_idx];
+    last_score <= sc_val;
+  end
+
+  // Running maximum over non-padding keys
+  logic signed [19:0] row_max [2];
+  logic [1:0]         row_live;
+  logic               last_above;
+
+  assign last_above = last_score > row_max[last_row];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_live <= 2'b00;
+    end else if (last_valid) begin
+      if (last_first) begin
+        row_live[last_row] <= ~last_pad;
+      end else if (!last_pad) begin
+        row_live[last_row] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_valid && (last_first || (!last_pad && (!row_live[last_row] || last_above)))) begin
+      row_max[last_row] <= last_score;
+    end
+  end
+
+  // Stage 1: gap M - s_j for every key. The last score of the row may still
+  // sit in last_score, one cycle ahead of row_max, so it competes here.
+  logic               smx_pending;
+  logic               smx_keep_max;
+  logic               smx_use_last;
+  logic signed [19:0] smx_max;
+
+  assign smx_pending = last_valid && last_row == smx_row;
+  assign smx_keep_max = row_live[smx_row] && !(smx_pending && last_first);
+  assign smx_use_last = smx_pending && !last_pad && (!smx_keep_max || last_above);
+  assign smx_max = smx_use_last ? last_score : row_max[smx_row];
+
+  logic        sm1_valid;
+  logic        sm1_row;
+  logic [3:0]  sm1_shift;
+  logic [15:0] sm1_live;
+  logic [19:0] sm1_gap [16];
+
+  always_ff @(posedge clk) begin
+    if (smx) begin
+      sm1_row <= smx_row;
+      sm1_shift <= smx_row ? shift_sm2 : shift_sm1;
+      sm1_live <= ~row_pad[smx_row];
+      for (int j = 0; j < 16; j++) begin
+        sm1_gap[j] <= smx_max - row_score[smx_row][j];
+      end
+    end
+  end
+
+  // Stage 2: t and e, kept per row for the weights, and the sum S compressed
+  // from 16 rows to 4. A padding key may have a negative gap, which its zero e hides.
+  localparam int SUM_ROWS = 16;
+  localparam int SUM_LEVELS = 4;
+  localparam int PART_ROWS = csa_rows(SUM_ROWS, SUM_LEVELS);
+  localparam int PART_DEPTH = csa_depth(PART_ROWS);
+
+  logic [7:0] key_e [16];
+
+  for (genvar j = 0; j < 16; j++) begin : g_key
+    logic [19:0] shifted;
+    logic [5:0]  t;
+    assign shifted = sm1_gap[j] >> sm1_shift;
+    assign t = |shifted[19:6] ? 6'd63 : shifted[5:0];
+    assign key_e[j] = sm1_live[j] ? exp_lookup(t) : 8'd0;
+  end
+
+  for (genvar level = 0; level <= SUM_LEVELS; level++) begin : g_sum
+    localparam int ROWS = csa_rows(SUM_ROWS, level);
+    logic [11:0] row [ROWS];
+    if (level == 0) begin : g_leaf
+      for (genvar j = 0; j < SUM_ROWS; j++) begin : g_key
+        assign row[j] = 12'(key_e[j]);
+      end
+    end else begin : g_node
+      localparam int PREVIOUS = csa_rows(SUM_ROWS, level - 1);
+      for (genvar k = 0; k < PREVIOUS / 3; k++) begin : g_add
+        logic [11:0] x;
+        logic [11:0] y;
+        logic [11:0] z;
+        assign x = g_sum[level - 1].row[3 * k];
+        assign y = g_sum[level - 1].row[3 * k + 1];
+        assign z = g_sum[level - 1].row[3 * k + 2];
+        assign row[2 * k] = x ^ y ^ z;
+        assign row[2 * k + 1] = ((x & y) | (z & (x | y))) << 1;
+      end
+      for (genvar k = 0; k < PREVIOUS % 3; k++) begin : g_pass
+        assign row[2 * (PREVIOUS / 3) + k] = g_sum[level - 1].row[3 * (PREVIOUS / 3) + k];
+      end
+    end
+  end
+
+  logic        sm2_valid;
+  logic        sm2_row;
+  logic [7:0]  sm2_e [2][16];
+  logic [11:0] sm2_part [PART_ROWS];
+
+  always_ff @(posedge clk) begin
+    if (sm1_valid) begin
+      sm2_row <= sm1_row;
+      sm2_e[sm1_row] <= key_e;
+      sm2_part <= g_sum[SUM_LEVELS].row;
+    end
+  end
+
+  // Stage 3: S
+  for (genvar level = 0; level <= PART_DEPTH; level++) begin : g_part
+    localparam int ROWS = csa_rows(PART_ROWS, level);
+    logic [11:0] row [ROWS];
+    if (level == 0) begin : g_leaf
+      assign row = sm2_part;
+    end else begin : g_node
+      localparam int PREVIOUS = csa_rows(PART_ROWS, level - 1);
+      for (genvar k = 0; k < PREVIOUS / 3; k++) begin : g_add
+        logic [11:0] x;
+        logic [11:0] y;
+        logic [11:0] z;
+        assign x = g_part[level - 1].row[3 * k];
+        assign y = g_part[level - 1].row[3 * k + 1];
+        assign z = g_part[level - 1].row[3 * k + 2];
+        assign row[2 * k] = x ^ y ^ z;
+        assign row[2 * k + 1] = ((x & y) | (z & (x | y))) << 1;
+      end
+      for (genvar k = 0; k < PREVIOUS % 3; k++) begin : g_pass
+        assign row[2 * (PREVIOUS / 3) + k] = g_part[level - 1].row[3 * (PREVIOUS / 3) + k];
+      end
+    end
+  end
+
+  logic        sm3_valid;
+  logic        sm3_row;
+  logic [11:0] sm3_sum;
+
+  always_ff @(posedge clk) begin
+    if (sm2_valid) begin
+      sm3_row <= sm2_row;
+      sm3_sum <= g_part[PART_DEPTH].row[0] + g_part[PART_DEPTH].row[1];
+    end
+  end
+
+  // Stage 4 (R and p), kept per row. An all-padding row has S = 0 and every
+  // e = 0, so its weights come out 0 whatever p and R hold.
+  logic [14:0] sm4_recip [2];
+  logic [3:0]  sm4_msb [2];
+  logic [3:0]  sum_msb;
+  logic [5:0]  sum_mant;
+
+  assign {sum_msb, sum_mant} = normalize(sm3_sum);
+
+  always_ff @(posedge clk) begin
+    if (sm3_valid) begin
+      sm4_msb[sm3_row] <= sum_msb;
+      sm4_recip[sm3_row] <= recip_lookup(sum_mant);
+    end
+  end
+
+  // Softmax valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sm1_valid <= 1'b0;
+      sm2_valid <= 1'b0;
+      sm3_valid <= 1'b0;
+    end else begin
+      sm1_valid <= smx;
+      sm2_valid <= sm1_valid;
+      sm3_valid <= sm2_valid;
+    end
+  end
+
+  // Weight product e * R with the rounding term 2^(p+5), in carry-save form
+  localparam int PRODUCT_ROWS = 9;
+  localparam int PRODUCT_DEPTH = csa_depth(PRODUCT_ROWS);
+
+  logic [7:0]  aw_e;
+  logic [14:0] aw_recip;
+  logic [3:0]  aw_msb;
+
+  assign aw_e = sm2_e[aw_row][aw_idx];
+  assign aw_recip = sm4_recip[aw_row];
+  assign aw_msb = sm4_msb[aw_row];
+
+  for (genvar level = 0; level <= PRODUCT_DEPTH; level++) begin : g_product
+    localparam int ROWS = csa_rows(PRODUCT_ROWS, level);
+    logic [22:0] row [ROWS];
+    if (level == 0) begin : g_leaf
+      for (genvar k = 0; k < 8; k++) begin : g_partial
+        assign row[k] = {23{aw_e[k]}} & (23'(aw_recip) << k);
+      end
+      assign row[8] = 23'd32 << aw_msb;
+    end else begin : g_node
+      localparam int PREVIOUS = csa_rows(PRODUCT_ROWS, level - 1);
+      for (genvar k = 0; k < PREVIOUS / 3; k++) begin : g_add
+        logic [22:0] x;
+        logic [22:0] y;
+        logic [22:0] z;
+        assign x = g_product[level - 1].row[3 * k];
+        assign y = g_product[level - 1].row[3 * k + 1];
+        assign z = g_product[level - 1].row[3 * k + 2];
+        assign row[2 * k] = x ^ y ^ z;
+        assign row[2 * k + 1] = ((x & y) | (z & (x | y))) << 1;
+      end
+      for (genvar k = 0; k < PREVIOUS % 3; k++) begin : g_pass
+        assign row[2 * (PREVIOUS / 3) + k] = g_product[level - 1].row[3 * (PREVIOUS / 3) + k];
+      end
+    end
+  end
+
+  logic        aw1_valid;
+  logic [22:0] aw1_sum;
+  logic [22:0] aw1_carry;
+  logic [3:0]  aw1_msb;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw1_valid <= 1'b0;
+    end else begin
+      aw1_valid <= aw;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw) begin
+      aw1_sum <= g_product[PRODUCT_DEPTH].row[0];
+      aw1_carry <= g_product[PRODUCT_DEPTH].row[1];
+      aw1_msb <= aw_msb;
+    end
+  end
+
+  // Weight: shift by p + 6 and clamp to 255
+  logic [16:0] weight_shifted;
+
+  assign weight_shifted = 17'((aw1_sum + aw1_carry) >> 6) >> aw1_msb;
+
+  always_ff @(posedge clk) begin
+    if (aw1_valid) begin
+      weight <= |weight_shifted[16:8] ? 8'd255 : weight_shifted[7:0];
+    end
+  end
+
+endmodule
