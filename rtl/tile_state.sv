@@ -56,16 +56,28 @@ module tile_state
   output logic [72:0]                 st_x_word
 );
 
-  logic [2:0][7:0]    st_e;
-  logic [7:0]         st_cls;
-  logic [NB_H-1:0]    h_pad;
-  logic [7:0]         next_e_lpt;
-  logic [7:0]         next_e_deta;
-  logic [7:0]         next_e_dphi;
-  logic [1:0]         own_pid;
-  logic               pidb_load;
-  logic               own_padding;
-  logic               x_clk;
+  logic [2:0][7:0]              st_e;
+  logic [7:0]                   st_cls;
+  logic [NB_H-1:0]              h_pad;
+  logic [7:0]                   next_e_lpt;
+  logic [7:0]                   next_e_deta;
+  logic [7:0]                   next_e_dphi;
+  logic [1:0]                   own_pid;
+  logic                         pidb_load;
+  logic                         own_padding;
+  logic                         x_clk;
+  logic [GROUPS-1:0][7:0]       row_select;
+  logic [GROUPS-1:0][NB_H-1:0]  bank_select;
+  logic [1:0][7:0]              q_write;
+  logic [1:0][7:0][7:0]         q_data;
+  logic [7:0]                   k_write;
+  logic [7:0][7:0]              k_data;
+  logic [7:0]                   v_write;
+  logic [7:0][7:0]              v_data;
+  logic                         cls_write;
+  logic [7:0]                   cls_data;
+  logic [1:0]                   o_write;
+  logic [1:0][63:0]             o_data;
 
   // sat8((x + 2) >> 2) of a 10-bit angle, given x[9:1]; bit 1 is the carry
   // that the +2 pushes into bit 2, and bit 0 never matters
@@ -130,34 +142,41 @@ module tile_state
     end
   end
 
+  // one-hot row and bank of each group's write
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      row_select[g] = 8'd1 << wr_row[g];
+      for (int b = 0; b < NB_H; b++) begin
+        bank_select[g][b] = wr_h[g] && wr_bank[g] == 2'(b);
+      end
+    end
+  end
+
   // h banks
   for (genvar b = 0; b < NB_H; b++) begin : g_h_bank
     logic            bank_clk;
-    logic            bank_write;
     logic [7:0]      row_write;
-    logic [63:0]     row_data;
+    logic [7:0][7:0] row_data;
     logic            pad_write;
     logic [7:0][7:0] st_h;
     logic            st_h_pad;
 
     always_comb begin
-      bank_write = 1'b0;
       row_write = '0;
       row_data = '0;
       pad_write = 1'b0;
       for (int g = 0; g < GROUPS; g++) begin
-        if (wr_h[g] && wr_bank[g] == 2'(b)) begin
-          bank_write = 1'b1;
-          row_write[wr_row[g]] = 1'b1;
-          row_data[8*wr_row[g] +: 8] = row_data[8*wr_row[g] +: 8] | wr_data[g];
-          pad_write = pad_write | wr_pad[g];
+        for (int r = 0; r < 8; r++) begin
+          row_write[r] = row_write[r] | (bank_select[g][b] & row_select[g][r]);
+          row_data[r] = row_data[r] | ({8{bank_select[g][b] & row_select[g][r]}} & wr_data[g]);
         end
+        pad_write = pad_write | (bank_select[g][b] & wr_pad[g]);
       end
     end
 
     tagger_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (bank_write),
+      .enable    (|row_write),
       .scan_en   (scan_en),
       .gated_clk (bank_clk)
     );
@@ -165,7 +184,7 @@ module tile_state
     always_ff @(posedge bank_clk) begin
       for (int r = 0; r < 8; r++) begin
         if (row_write[r]) begin
-          st_h[r] <= row_data[8*r +: 8];
+          st_h[r] <= row_data[r];
         end
       end
       if (pad_write) begin
@@ -177,29 +196,62 @@ module tile_state
     assign h_pad[b] = st_h_pad;
   end
 
-  // q, k_word, v_word and cls
-  always_ff @(posedge clk) begin
+  // q, k_word, v_word, cls and o
+  always_comb begin
+    q_write = '0;
+    q_data = '0;
+    k_write = '0;
+    k_data = '0;
+    v_write = '0;
+    v_data = '0;
+    cls_write = 1'b0;
+    cls_data = '0;
+    o_write = '0;
+    o_data = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (wr_q[g]) begin
-        st_q[wr_layer[g]][8*wr_row[g] +: 8] <= wr_data[g];
+      for (int r = 0; r < 8; r++) begin
+        for (int l = 0; l < 2; l++) begin
+          logic q_hit;
+          q_hit = wr_q[g] && wr_layer[g] == 1'(l) && row_select[g][r];
+          q_write[l][r] = q_write[l][r] | q_hit;
+          q_data[l][r] = q_data[l][r] | ({8{q_hit}} & wr_data[g]);
+        end
+        k_write[r] = k_write[r] | (wr_k[g] & row_select[g][r]);
+        k_data[r] = k_data[r] | ({8{wr_k[g] & row_select[g][r]}} & wr_data[g]);
+        v_write[r] = v_write[r] | (wr_v[g] & row_select[g][r]);
+        v_data[r] = v_data[r] | ({8{wr_v[g] & row_select[g][r]}} & wr_data[g]);
       end
-      if (wr_k[g]) begin
-        st_k_word[8*wr_row[g] +: 8] <= wr_data[g];
-      end
-      if (wr_v[g]) begin
-        st_v_word[8*wr_row[g] +: 8] <= wr_data[g];
-      end
-      if (wr_cls[g]) begin
-        st_cls <= wr_data[g];
+      cls_write = cls_write | wr_cls[g];
+      cls_data = cls_data | ({8{wr_cls[g]}} & wr_data[g]);
+      for (int l = 0; l < 2; l++) begin
+        logic o_hit;
+        o_hit = wr_o[g] && wr_o_layer[g] == 1'(l);
+        o_write[l] = o_write[l] | o_hit;
+        o_data[l] = o_data[l] | ({64{o_hit}} & wr_o_data[g]);
       end
     end
   end
 
-  // o, from the value sums
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      if (wr_o[g]) begin
-        st_o[wr_o_layer[g]] <= wr_o_data[g];
+    for (int r = 0; r < 8; r++) begin
+      for (int l = 0; l < 2; l++) begin
+        if (q_write[l][r]) begin
+          st_q[l][8*r +: 8] <= q_data[l][r];
+        end
+      end
+      if (k_write[r]) begin
+        st_k_word[8*r +: 8] <= k_data[r];
+      end
+      if (v_write[r]) begin
+        st_v_word[8*r +: 8] <= v_data[r];
+      end
+    end
+    if (cls_write) begin
+      st_cls <= cls_data;
+    end
+    for (int l = 0; l < 2; l++) begin
+      if (o_write[l]) begin
+        st_o[l] <= o_data[l];
       end
     end
   end
