@@ -41,6 +41,7 @@ module tagger_output (
 
   logic push;
   logic fill;
+  logic due;
   logic pop;
 
   function automatic logic [PTR_W-1:0] next_ptr(input logic [PTR_W-1:0] ptr);
@@ -50,9 +51,10 @@ module tagger_output (
   assign push = admit && !entry_valid[push_ptr];
   assign fill = head_valid && entry_valid[score_ptr] && !entry_scored[score_ptr];
 
-  // The port registers are loaded at the edge that ends the cycle before the
-  // deadline, so the entry keeps deadline - 1 and is compared with now.
-  assign pop = entry_valid[pop_ptr] && entry_release[pop_ptr] == now;
+  // The deadline is compared two cycles ahead and registered, so the port
+  // registers are loaded from a plain pointer multiplexer at the edge that
+  // starts the deadline cycle. Scores arrive at least three cycles before.
+  assign due = entry_valid[pop_ptr] && entry_release[pop_ptr] == now;
 
   // entry state and pointers
   always_ff @(posedge clk) begin
@@ -62,7 +64,9 @@ module tagger_output (
       push_ptr <= '0;
       score_ptr <= '0;
       pop_ptr <= '0;
+      pop <= 1'b0;
     end else begin
+      pop <= due && !pop;
       if (push) begin
         entry_valid[push_ptr] <= 1'b1;
         entry_scored[push_ptr] <= 1'b0;
@@ -84,7 +88,7 @@ module tagger_output (
   always_ff @(posedge clk) begin
     if (push) begin
       entry_tag[push_ptr] <= admit_tag;
-      entry_release[push_ptr] <= admit_deadline - 10'd1;
+      entry_release[push_ptr] <= admit_deadline - 10'd2;
     end
     if (fill) begin
       entry_score[score_ptr] <= head_score;
