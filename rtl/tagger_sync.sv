@@ -1,4 +1,4 @@
-// Two-flop synchronizer, the only place a signal crosses between clocks
+// Two-flop synchronizer for level signals and reset release
 module tagger_sync #(
   parameter int WIDTH = 1
 ) (
