@@ -72,7 +72,7 @@ module tile_lane_group
     logic        round;
     logic [20:0] rounded;
     shifted = 20'({{15{x[19]}}, x} >> s);
-    round = (s != 4'd0) && x[{1'b0, s} - 5'd1];
+    round = (s != 4'd0) && x[{1'b0, s - 4'd1}];
     rounded = {shifted[19], shifted[19:0]} + {20'd0, round};
     if (!rounded[20] && rounded[19:10] != 10'd0) begin
       return 11'h3ff;
@@ -89,7 +89,7 @@ module tile_lane_group
     logic        round;
     logic [24:0] rounded;
     shifted = 24'({{15{x[23]}}, x} >> s);
-    round = (s != 4'd0) && x[{1'b0, s} - 5'd1];
+    round = (s != 4'd0) && x[{1'b0, s - 4'd1}];
     rounded = {shifted[23], shifted[23:0]} + {24'd0, round};
     if (!rounded[24] && rounded[23:9] != 15'd0) begin
       return 10'h1ff;
