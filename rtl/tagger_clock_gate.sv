@@ -1,4 +1,4 @@
-// Clock gate wrapper; the test enable is tied to scan_en by every user
+// Wrapper around the kit's integrated clock gate
 module tagger_clock_gate (
   input  logic clk,
   input  logic enable,

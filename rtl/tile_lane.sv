@@ -1,10 +1,9 @@
 // One MAC lane: a radix-4 Booth multiplier of the 9-bit signed A by the
-// 8-bit signed B, its four partial products compressed to a sum and carry
-// pair, a final add and a 24-bit accumulator for the value sum. Each partial
-// product is kept with its sign bit inverted, and a constant row makes up for
-// that, so sum + carry is exactly A * B + 2^17 with both rows non-negative
-// and 18 bits wide. Eight lanes then add up to D + 2^20, and the group's
-// 20-bit tree loses the offset for free.
+// 8-bit signed B, compression of its partial products to a sum and carry
+// pair, a final add and the 24-bit value-sum accumulator. The partial
+// products carry inverted sign bits plus a constant row, so sum + carry is
+// exactly A * B + 2^17 with both rows positive and 18 bits wide. Eight lanes
+// then sum to D + 2^20, which the group's 20-bit tree simply drops.
 module tile_lane (
   input  logic        clk,
   input  logic [8:0]  operand_a,
@@ -16,6 +15,7 @@ module tile_lane (
   output logic [23:0] ln4_acc
 );
 
+  // 2^17 less the 85 * 2^10 that the four inverted sign bits add
   localparam logic [17:0] ROW_OFFSET = 18'h0AC00;
 
   logic [8:0]        ln1_a;
