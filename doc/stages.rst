@@ -1,0 +1,60 @@
+Tile pipeline stages
+====================
+
+Every register of the tile is named after its stage, so that a timing
+report of the routed tile can be grouped by the prefix of the register
+that ends each path. The table gives the prefixes and what each stage
+holds. Cycle numbers count from the issue cycle ``n`` of the operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Unit
+     - Holds
+   * - ``pt_``
+     - ``tile_ports``
+     - every input bus as it arrives at the tile edge
+   * - ``cl_``
+     - ``tile_ports``
+     - one clone of the buses a lane group, the pair unit or the stores
+       read, and of the control word
+   * - ``ct_``
+     - ``tile_ctrl``
+     - decoded operand selects, strobes and clock-gate enables for cycle
+       ``n``
+   * - ``ln1_``
+     - ``tile_lane``
+     - lane operands A and B (end of ``n``)
+   * - ``ln2_``
+     - ``tile_lane``
+     - Booth partial products compressed to sum and carry (``n + 1``)
+   * - ``ln3_``
+     - ``tile_lane_group``
+     - dot product after the group tree and final add, or each lane's
+       product (``n + 2``)
+   * - ``ln4_``
+     - ``tile_lane_group``
+     - rounded and shifted projection, score plus pair bias, or the lane
+       accumulator (``n + 3``)
+   * - ``ln5_``
+     - ``tile_lane_group``
+     - rounded value sum (``n + 4`` after the last term)
+   * - ``pr1_`` to ``pr9_``
+     - ``tile_pair``
+     - coordinate distances, dR^2 and pT product, m^2 partial products,
+       m^2 final add and ln dR^2, leading-one normalization, ln m^2, the
+       two bias products and their final add with saturation
+   * - ``sm1_`` to ``sm4_``, ``aw1_``
+     - ``tile_softmax``
+     - distances from the maximum, exp and partial sums, the sum, the
+       reciprocal, and the weight product
+   * - ``st_``
+     - ``tile_state``, ``tile_pair``, ``tile_softmax``
+     - stores: features, queries, value sums, pair biases, score rows,
+       output words
+
+A projection result is written from the ``ln4_`` register into its store
+at the end of ``n + 4``, so it is readable from ``n + 5``. A value sum
+writes ``o`` from the ``ln5_`` register at the end of ``n + 5`` after its
+last term.
