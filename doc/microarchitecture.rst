@@ -51,13 +51,16 @@ A group operation issued at cycle ``n``:
        (scores)
      - accumulator: product on the first term, sum after
    * - n+4
-     - ``ln5_``
-     - ``sat8(... + bias [+ residual])`` written to its destination
-     - ``rhu(acc, s_o)`` after the last term
+     - store
+     - ``sat8(ln4 + bias [+ residual])`` written to its destination
+     - ``ln5_``: ``rhu(acc, s_o)`` after the last term
    * - n+5
-     - ``ln6_``
-     - 
+     - store
+     -
      - ``sat8`` written to ``o[l]``
+
+The bias, the residual and the shift of an operation are read in its
+issue cycle and travel with it.
 
 A projection result is readable as an operand from cycle n+5. A value sum
 whose last term issues at ``m`` is readable from ``m+6``. A score for key
