@@ -41,6 +41,15 @@ esac
 gatesyn ref --top "$top" $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) $remove \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" 2> "$work/ref.log"
 
+# An x, an undriven net or a full or parallel case in the RTL lets any value
+# pass there; with none of them the netlist must match every value.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+  echo "equivalence.sh: the RTL leaves values open, so golden_x is dont_care:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"
+fi
+
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -51,7 +60,7 @@ gatesyn ref --top "$top" $(for lib in $libs; do printf -- '--lib %s ' "$lib"; do
   printf "'%s', " $libs | sed 's/, $//'
   echo "]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: ['clk']"
   echo "hints: ['in/stages']"

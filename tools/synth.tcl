@@ -20,8 +20,9 @@ flow_source $platform/setRC.tcl
 
 # Cells
 # Only DFFHQN flops stay, because each has an SDFH twin with the same QN
-# output for the scan swap. Clock gates come from the RTL alone.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+# output for the scan swap. Clock gates come from the RTL alone, since
+# synthesis adds none unless clock gating is asked for.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 # Registers keep their names, stored values and polarity for the
 # equivalence check and sign-off's register comparison.
