@@ -66,7 +66,7 @@ tile-check: tile-place
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 tile-early: tile-place
-	signoff run signoff/tagger_tile.toml --early $(TILE_BUILD)/3_place.def --out build/signoff/tile_early
+	signoff run signoff/tagger_tile.toml -j $(THREADS) --early $(TILE_BUILD)/3_place.def --out build/signoff/tile_early
 
 tile-eqcheck: tile-place
 	$(EQUIVALENCE) $(TILE) $(TILE_BUILD)/equivalence/synth $(TILE_REPORTS)/synth/stages synth $(TILE_BUILD)/1_synth.v $(TILE_RTL)

@@ -14,3 +14,7 @@ foreach vt {L SL} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}${vt}VT_SS_nldm_2*.lib.gz]
   }
 }
+
+# The kit's fractional-drive cells crowd the M1 pins and the platform
+# bars them too.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set core_area [expr {$cell_area / $utilization}]
-set a [expr {$aspect_ratio}]
+set a $aspect_ratio
 set m $core_margin
 # (W - 2m)(aW - 2m) = core area, solved for the die width W
 set width [expr {((2 * $m * (1 + $a)) + sqrt(pow(2 * $m * (1 + $a), 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]

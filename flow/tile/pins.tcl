@@ -31,9 +31,11 @@ foreach layer $pin_layers {
 }
 
 # Two pins on one layer must stand at least two tracks apart.
+set layers [llength $pin_layers]
 foreach layer $pin_layers {
-  if {2 * $step < 2 * $pitch($layer)} {
-    error [format "%d pins need %.3f um on %s, the edge offers %.3f um" $count [expr {$count * $pitch($layer)}] $layer [expr {$last - $first}]]
+  if {$layers * $step < 2 * $pitch($layer)} {
+    set needed [expr {($count - 1) * 2 * $pitch($layer) / $layers}]
+    error [format "%d pins need %.3f um of edge on %s, the edge offers %.3f um" $count $needed $layer [expr {$last - $first}]]
   }
 }
 
@@ -45,7 +47,7 @@ while {$slot < $count} {
   } else {
     set queue [lassign $queue name]
   }
-  set layer [lindex $pin_layers [expr {$slot % [llength $pin_layers]}]]
+  set layer [lindex $pin_layers [expr {$slot % $layers}]]
   set x [expr {$first + $slot * $step}]
   set track [expr {round(($x - $origin($layer)) / $pitch($layer))}]
   set x [expr {$origin($layer) + $track * $pitch($layer)}]
