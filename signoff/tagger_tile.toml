@@ -19,3 +19,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# The tile's ports are internal to the hierarchy: every input comes from a
+# repeater register of the spine, every output goes into a gather register.
+[[timing.port]]
+name = "*"
+input_ns = [0.03, 0.35]
+output_ns = [-0.02, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
