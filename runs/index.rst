@@ -1,0 +1,48 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the SS
+corner with 5% OCV and the specification's uncertainty; at placement the
+clocks are still ideal. Records of the runs follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - schedule-lanes
+     - both
+     - cdcfd04
+     - schedule
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile-trial
+     - tile
+     - cddb288
+     - detailed placement
+     - +10.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,714 (synthesis)
+     - 46,544 (synthesis), 49,053 (placed)
+
+.. toctree::
+
+   schedule-lanes
+   tile-trial
