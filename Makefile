@@ -15,6 +15,7 @@ unchanged = test -f $(1) && test "$$(cat $(1))" = "$$($(call inputs_hash,$(2)))"
 seal = $(call inputs_hash,$(2)) > $(1)
 
 include flow/tile.mk
+include project.mk
 
 .PHONY: help
 help:
@@ -23,3 +24,4 @@ help:
 	@echo "make tile-check     floorplan and scan targets of the placed tile"
 	@echo "make tile-early     early sign-off of the placed tile"
 	@echo "make tile-eqcheck   equivalence of the tile's netlists with the RTL"
+	@echo "make ci             the checks that run on every landing"
