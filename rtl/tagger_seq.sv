@@ -38,6 +38,10 @@ module tagger_seq (
   import tagger_sched_pkg::*;
 
   localparam int LAGS = 1 << LAG_W;
+
+  // A jet's last event is the head result at H_DONE, so only the lags up to
+  // that one keep the engine busy; the output unit covers the release.
+  localparam int LIVE_LAGS = (H_DONE / I + 1 < LAGS) ? H_DONE / I + 1 : LAGS;
   localparam int OFFSET_W = 7;
 
   // The lookup counter holds the offset of program time c+6 in cycle c. The
@@ -114,6 +118,7 @@ module tagger_seq (
   logic                    sq_xgather;
 
   logic                    run_next;
+  logic                    jet_live;
   logic                    decide;
   logic                    admit_now;
   prog_entry_t             lookup;
@@ -128,7 +133,8 @@ module tagger_seq (
   endfunction
 
   // run state
-  assign run_next = enable || busy_in || busy_out || (|sq_valid);
+  assign jet_live = |sq_valid[LIVE_LAGS-1:0];
+  assign run_next = enable || busy_in || busy_out || jet_live;
   assign decide = sq_running && sq_look == DECIDE_OFFSET;
   assign admit_now = decide && sq_primed && jet_ready;
 
@@ -153,7 +159,9 @@ module tagger_seq (
 
   // Valid bits and banks by frame lag, shifted at the end of the cycle
   // before a frame start. The bank of a jet is fixed at its admission frame
-  // and travels with its valid bit, so no modulo is needed per field.
+  // and travels with its valid bit, so no modulo is needed per field. The
+  // valid bits clear when the engine stops, which only happens with no live
+  // jet, so a later start never sees a stale lag.
   always_ff @(posedge clk) begin
     if (!rst_n_core) begin
       sq_valid <= '0;
@@ -162,6 +170,9 @@ module tagger_seq (
       sq_admit <= 1'b0;
     end else begin
       sq_admit <= admit_now;
+      if (!sq_running) begin
+        sq_valid <= '0;
+      end
       if (decide) begin
         sq_valid <= {sq_valid[LAGS-2:0], admit_now};
         sq_bank_h <= {sq_bank_h[LAGS-2:0], bank_step(sq_bank_h[0], NB_H)};
@@ -174,7 +185,7 @@ module tagger_seq (
     if (!rst_n_core) begin
       sq_busy <= 1'b0;
     end else begin
-      sq_busy <= busy_in || busy_out || (|sq_valid);
+      sq_busy <= busy_in || busy_out || jet_live;
     end
   end
 
