@@ -220,6 +220,7 @@ module tagger (
   tagger_exchange u_exchange (
     .clk           (clk),
     .rst_n_core    (rst_n_core),
+    .scan_en       (scan_en),
     .kgather       (kgather),
     .vgather       (vgather),
     .xgather       (xgather),
@@ -244,6 +245,7 @@ module tagger (
   tagger_cls_head u_head (
     .clk         (clk),
     .rst_n_core  (rst_n_core),
+    .scan_en     (scan_en),
     .xgather     (xgather),
     .x_head      (x_head),
     .w_word_hub  (w_word_hub),

@@ -7,6 +7,7 @@
 module tagger_cls_head (
   input  logic         clk,
   input  logic         rst_n_core,
+  input  logic         scan_en,
 
   input  logic         xgather,
   input  logic [72:0]  x_head,
@@ -129,6 +130,22 @@ module tagger_cls_head (
 
   logic store_shift;
   logic weight_step;
+  logic weight_window;
+  logic exp_take;
+  logic lane_issue;
+
+  // gated clocks of the register banks
+  logic store_clk;
+  logic shift_clk;
+  logic exp_clk;
+  logic weight_clk;
+  logic slot_clk;
+  logic issue_clk;
+  logic partial_clk;
+  logic product_clk;
+  logic acc_clk;
+  logic dot_clk;
+  logic pooled_clk;
   logic pool_issue;
   logic proj_issue;
   logic slot_take;
@@ -215,10 +232,15 @@ module tagger_cls_head (
   assign pad_in = x_head[72];
   assign class_in = x_head[71:64];
 
-  always_ff @(posedge clk) begin
-    if (store_shift) begin
-      hd1_store <= {x_head, hd1_store[KEYS-1:1]};
-    end
+  tagger_clock_gate u_store_gate (
+    .clk       (clk),
+    .enable    (store_shift),
+    .scan_en   (scan_en),
+    .gated_clk (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    hd1_store <= {x_head, hd1_store[KEYS-1:1]};
   end
 
   always_ff @(posedge clk) begin
@@ -248,10 +270,15 @@ module tagger_cls_head (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hd0_front == T_SHIFT) begin
-      hd2_t <= t_next;
-    end
+  tagger_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (hd0_front == T_SHIFT),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    hd2_t <= t_next;
   end
 
   // exponentials with the first level of their sum
@@ -265,14 +292,19 @@ module tagger_cls_head (
   end
 
   assign weight_step = hd0_front >= T_WEIGHT_FIRST && hd0_front <= T_WEIGHT_LAST;
+  assign exp_take = hd0_front == T_EXP;
 
-  always_ff @(posedge clk) begin
-    if (hd0_front == T_EXP) begin
-      hd3_e <= e_next;
-      hd3_pair <= pair_next;
-    end else if (weight_step) begin
-      hd3_e <= {8'd0, hd3_e[KEYS-1:1]};
-    end
+  tagger_clock_gate u_exp_gate (
+    .clk       (clk),
+    .enable    (exp_take || weight_step),
+    .scan_en   (scan_en),
+    .gated_clk (exp_clk)
+  );
+
+  // The pair sums are taken again at every shift, from unchanged t.
+  always_ff @(posedge exp_clk) begin
+    hd3_e <= exp_take ? e_next : {8'd0, hd3_e[KEYS-1:1]};
+    hd3_pair <= pair_next;
   end
 
   always_comb begin
@@ -299,20 +331,26 @@ module tagger_cls_head (
     end
   end
 
-  // attention weights, one a cycle
-  always_ff @(posedge clk) begin
-    if (weight_step) begin
-      hd6_product <= 22'(hd3_e[0]) * 22'(hd5_recip);
-    end
+  // Attention weights, one a cycle. Both stages run over the union of their
+  // windows, and the extra value at either end is never read.
+  assign weight_window = hd0_front >= T_WEIGHT_FIRST && hd0_front <= T_WEIGHT_LAST + 6'd1;
+
+  tagger_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    (weight_window),
+    .scan_en   (scan_en),
+    .gated_clk (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    hd6_product <= 22'(hd3_e[0]) * 22'(hd5_recip);
   end
 
   assign weight_rounded = {1'b0, hd6_product} + (23'd1 << (5'(hd5_msb) + 5'd5));
   assign weight_scaled = weight_rounded >> (5'(hd5_msb) + 5'd6);
 
-  always_ff @(posedge clk) begin
-    if (hd0_front > T_WEIGHT_FIRST && hd0_front <= T_WEIGHT_LAST + 6'd1) begin
-      hd7_weight <= (weight_scaled > 23'd255) ? 8'd255 : weight_scaled[7:0];
-    end
+  always_ff @(posedge weight_clk) begin
+    hd7_weight <= (weight_scaled > 23'd255) ? 8'd255 : weight_scaled[7:0];
   end
 
   // projection weights, captured from the hub three cycles before issue
@@ -327,10 +365,18 @@ module tagger_cls_head (
     endcase
   end
 
+  tagger_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (slot_take),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    hdw1_slot <= slot_word;
+  end
+
   always_ff @(posedge clk) begin
-    if (slot_take) begin
-      hdw1_slot <= slot_word;
-    end
     hdw2_slot <= hdw1_slot;
     hdw3_slot <= hdw2_slot;
   end
@@ -351,20 +397,26 @@ module tagger_cls_head (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pool_issue) begin
-      hd8_first <= hd0_front == T_POOL_FIRST;
-      for (int f = 0; f < LANES; f++) begin
+  assign lane_issue = pool_issue || proj_issue;
+
+  tagger_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (lane_issue),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    hd8_first <= pool_issue && hd0_front == T_POOL_FIRST;
+    hd8_row <= 2'(hd0_back - B_ISSUE_FIRST);
+    hd8_bias <= hdw3_slot[64 +: 8];
+    for (int f = 0; f < LANES; f++) begin
+      if (pool_issue) begin
         hd8_a[f] <= {1'b0, hd7_weight};
         hd8_b[f] <= hd1_store[0][8 * f +: 8];
-      end
-    end else if (proj_issue) begin
-      hd8_first <= 1'b0;
-      hd8_row <= 2'(hd0_back - B_ISSUE_FIRST);
-      hd8_bias <= hdw3_slot[64 +: 8];
-      for (int m = 0; m < LANES; m++) begin
-        hd8_a[m] <= {hdw3_slot[8 * m + 7], hdw3_slot[8 * m +: 8]};
-        hd8_b[m] <= hd12_pooled[m];
+      end else begin
+        hd8_a[f] <= {hdw3_slot[8 * f + 7], hdw3_slot[8 * f +: 8]};
+        hd8_b[f] <= hd12_pooled[f];
       end
     end
   end
@@ -380,27 +432,37 @@ module tagger_cls_head (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hd8_mode != LANE_IDLE) begin
-      hd9_first <= hd8_first;
-      hd9_row <= hd8_row;
-      hd9_bias <= hd8_bias;
-      for (int f = 0; f < LANES; f++) begin
-        hd9_low[f] <= product_low(hd8_a[f], hd8_b[f][3:0]);
-        hd9_high[f] <= product_high(hd8_a[f], hd8_b[f][7:4]);
-      end
+  tagger_clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (hd8_mode != LANE_IDLE),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    hd9_first <= hd8_first;
+    hd9_row <= hd8_row;
+    hd9_bias <= hd8_bias;
+    for (int f = 0; f < LANES; f++) begin
+      hd9_low[f] <= product_low(hd8_a[f], hd8_b[f][3:0]);
+      hd9_high[f] <= product_high(hd8_a[f], hd8_b[f][7:4]);
     end
   end
 
   // products
-  always_ff @(posedge clk) begin
-    if (hd9_mode != LANE_IDLE) begin
-      hd10_first <= hd9_first;
-      hd10_row <= hd9_row;
-      hd10_bias <= hd9_bias;
-      for (int f = 0; f < LANES; f++) begin
-        hd10_product[f] <= {{4{hd9_low[f][12]}}, hd9_low[f]} + {hd9_high[f], 4'd0};
-      end
+  tagger_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (hd9_mode != LANE_IDLE),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    hd10_first <= hd9_first;
+    hd10_row <= hd9_row;
+    hd10_bias <= hd9_bias;
+    for (int f = 0; f < LANES; f++) begin
+      hd10_product[f] <= {{4{hd9_low[f][12]}}, hd9_low[f]} + {hd9_high[f], 4'd0};
     end
   end
 
@@ -416,18 +478,28 @@ module tagger_cls_head (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hd10_mode == LANE_POOL) begin
-      hd11_acc <= acc_next;
-    end
+  tagger_clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (hd10_mode == LANE_POOL),
+    .scan_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  tagger_clock_gate u_dot_gate (
+    .clk       (clk),
+    .enable    (hd10_mode == LANE_PROJ),
+    .scan_en   (scan_en),
+    .gated_clk (dot_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    hd11_acc <= acc_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (hd10_mode == LANE_PROJ) begin
-      hd11_dot <= dot_next;
-      hd11_row <= hd10_row;
-      hd11_bias <= hd10_bias;
-    end
+  always_ff @(posedge dot_clk) begin
+    hd11_dot <= dot_next;
+    hd11_row <= hd10_row;
+    hd11_bias <= hd10_bias;
   end
 
   always_ff @(posedge clk) begin
@@ -447,10 +519,15 @@ module tagger_cls_head (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hd0_front == T_POOLED) begin
-      hd12_pooled <= pooled_next;
-    end
+  tagger_clock_gate u_pooled_gate (
+    .clk       (clk),
+    .enable    (hd0_front == T_POOLED),
+    .scan_en   (scan_en),
+    .gated_clk (pooled_clk)
+  );
+
+  always_ff @(posedge pooled_clk) begin
+    hd12_pooled <= pooled_next;
   end
 
   // class scores
