@@ -320,7 +320,7 @@ module tagger_cls_head (
     end
   end
 
-  // reciprocal of the sum; a sum of 0 (all padding) only meets e = 0
+  // reciprocal of the sum, where a sum of 0 (all padding) only meets e = 0
   assign msb_next = msb12(hd4_sum);
   assign mantissa = 6'({hd4_sum, 6'd0} >> msb_next);
 

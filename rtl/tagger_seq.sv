@@ -1,8 +1,8 @@
 // Sequencer of the engine. A lookup counter runs six cycles ahead of program
 // time and reads the frame program, and every field is masked by the valid
-// bit of the jet it belongs to before it leaves for its destination. A jet
-// is admitted in the last cycle of a frame, so its valid bit and bank are
-// known from the first cycle of its own frame on.
+// bit of the jet it belongs to before it leaves for its destination. The
+// admission is decided in the last cycle of a frame, so the jet's valid bit
+// and bank are known from the first cycle of its own frame on.
 module tagger_seq (
   input  logic                          clk,
   input  logic                          rst_n_core,
@@ -40,7 +40,7 @@ module tagger_seq (
   localparam int LAGS = 1 << LAG_W;
 
   // A jet's last event is the head result at H_DONE, so only the lags up to
-  // that one keep the engine busy; the output unit covers the release.
+  // that one keep the engine busy. The output unit covers the release.
   localparam int LIVE_LAGS = (H_DONE / I + 1 < LAGS) ? H_DONE / I + 1 : LAGS;
   localparam int OFFSET_W = 7;
 
