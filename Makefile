@@ -15,6 +15,7 @@ unchanged = test -f $(1) && test "$$(cat $(1))" = "$$($(call inputs_hash,$(2)))"
 seal = $(call inputs_hash,$(2)) > $(1)
 
 include flow/tile.mk
+include flow/top.mk
 include project.mk
 
 .PHONY: help
@@ -24,4 +25,10 @@ help:
 	@echo "make tile-check     floorplan and scan targets of the placed tile"
 	@echo "make tile-early     early sign-off of the placed tile"
 	@echo "make tile-eqcheck   equivalence of the tile's netlists with the RTL"
+	@echo "make tile-views     the placed tile's abstract and timing models for the top"
+	@echo "make top-synth      synthesis of the top, tiles and SRAM as black boxes"
+	@echo "make top-place      top floorplan, scan and placement"
+	@echo "make top-check      floorplan and scan targets of the placed top"
+	@echo "make top-early      early sign-off of the placed top"
+	@echo "make pictures       pictures of the placed tile and top"
 	@echo "make ci             the checks that run on every landing"
