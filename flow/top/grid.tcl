@@ -39,10 +39,12 @@ pdngen
 
 # Feed points
 # One source of each net on an M9 strap of that net every bump_pitch, VDD
-# and VSS half a pitch apart, written as the power analysis reads them.
+# and VSS half a pitch apart, written as the power analysis reads them and
+# as sign-off's power sources.
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set pitch [dbu $bump_pitch]
+set sources [open $::env(BUILD_DIR)/feed_points.toml w]
 foreach {net volts shift} {VDD 0.7 0 VSS 0.0 1} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -53,15 +55,18 @@ foreach {net volts shift} {VDD 0.7 0 VSS 0.0 1} {
   }
   set straps [lsort -integer -unique $straps]
   set out [open $::env(BUILD_DIR)/$net.vsrc w]
-  set points 0
+  set points {}
   for {set x [expr {$pitch / 2 + $shift * $pitch / 2}]} {$x < $W} {incr x $pitch} {
     set nearest [lindex [lsort -integer -index 1 [lmap strap $straps { list $strap [expr {abs($strap - $x)}] }]] 0 0]
     for {set y [expr {$pitch / 2 + $shift * $pitch / 2}]} {$y < $H} {incr y $pitch} {
       puts $out [format "%.3f, %.3f, %.3f, %.2f" [um $nearest] [um $y] $bump_size $volts]
-      incr points
+      lappend points [format {["M9", %.3f, %.3f]} [um $nearest] [um $y]]
     }
   }
   close $out
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+  set points [llength $points]
   puts "$net fed at $points points"
   check_power_grid -net $net -floorplanning
 }
+close $sources
