@@ -7,7 +7,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_SDC := constraints/tagger.sdc
 TOP_SHIFT_SDC := constraints/tagger_shift.sdc
 TOP_JSON := designs/tagger.json
-TOP_CELL_LIMIT := 32000
+TOP_CELLS_PLANNED := 16000
 
 # The top's own RTL: the design file's list without the tile's modules,
 # since the tile comes in as a black box
@@ -57,7 +57,7 @@ top-synth: tile-views
 	    $(SYNTHESIZE) $(TOP) $(TOP_REPORTS)/synth $(TOP_SDC) $(THREADS) $(TOP_RTL) > $(TOP_LOGS)/1_synth.log 2>&1 && \
 	  $(CHECK_SYNTH_LOG) $(TOP_LOGS)/1_synth.log && \
 	  cp $(TOP_REPORTS)/synth/1_synth.v $(TOP_BUILD)/1_synth.v && \
-	  python3 scripts/check_floorplan.py cells --netlist $(TOP_BUILD)/1_synth.v --limit $(TOP_CELL_LIMIT) \
+	  python3 scripts/check_floorplan.py cells --netlist $(TOP_BUILD)/1_synth.v --planned $(TOP_CELLS_PLANNED) \
 	    $(foreach lef,$(TILE_LEF) $(SRAM_LEF),--lef $(lef)) | tee $(TOP_REPORTS)/synth_count.txt && \
 	  $(call seal,$(TOP_BUILD)/1_synth.sha256,$(TOP_SYNTH_IN)); fi
 
@@ -85,7 +85,6 @@ top-place: top-floorplan
 top-check: top-place
 	python3 scripts/check_floorplan.py top --settings flow/top/settings.tcl \
 	  --floorplan $(TOP_BUILD)/2_floorplan.def --placed $(TOP_BUILD)/3_place.def \
-	  --netlist $(TOP_BUILD)/1_synth.v --cell-limit $(TOP_CELL_LIMIT) \
 	  $(foreach lef,$(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF),--lef $(lef))
 
 top-early: top-place

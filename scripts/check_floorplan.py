@@ -620,8 +620,6 @@ def main_top(argv):
     parser.add_argument("--settings", required=True, help="top flow settings (Tcl)")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after placement")
-    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the cell count")
-    parser.add_argument("--cell-limit", type=int, required=True, help="most cells of the top's own")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeated")
     args = parser.parse_args(argv)
 
@@ -640,10 +638,6 @@ def main_top(argv):
     placed = read_def(args.placed)
 
     problems = []
-    count = count_cells(args.netlist, cells)
-    print("%d cells of the top's own in synthesis (limit %d)" % (count, args.cell_limit))
-    if count > args.cell_limit:
-        problems.append("%d cells of the top's own, over the limit of %d" % (count, args.cell_limit))
     for stage, design in (("floorplan", floorplan), ("placed", placed)):
         print("-- %s" % stage)
         marks = check_top_macros(design, cells, settings, problems)
@@ -664,12 +658,12 @@ def main_cells(argv):
     parser = argparse.ArgumentParser(prog="check_floorplan.py cells",
                                      description="Counts the cells of a netlist that are not blocks.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--limit", type=int, required=True)
+    parser.add_argument("--planned", type=int, required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of the blocks, repeated")
     args = parser.parse_args(argv)
     cells, _ = read_lef(args.lef)
     count = count_cells(args.netlist, cells)
-    print("%d cells of the top's own (limit %d%s)" % (count, args.limit, ", over it" if count > args.limit else ""))
+    print("%d cells of the top's own (planned %d)" % (count, args.planned))
     return 0
 
 

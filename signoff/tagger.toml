@@ -35,3 +35,33 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, synchronized in their own domain"
+
+# Budgets for the ports in the mode where the specification gives none:
+# each keeps the budget of its own interface, so that every port is
+# constrained in every mode.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["cin_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["tag_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "cfg_ack", "cfg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
