@@ -57,7 +57,7 @@ module tagger_input (
   logic [7:0]   jet_number;
 
   logic [1:0]            buf_valid;
-  logic [1:0][1:0]       buf_age;
+  logic [1:0]            buf_ripe;
   logic [1:0][7:0]       buf_tag;
   logic [1:0][9:0]       buf_deadline;
   logic [1:0][15:0][36:0] buf_const;
@@ -201,12 +201,15 @@ module tagger_input (
     end
   end
 
+  // A jet is ready from the cycle after its entry became valid, so the
+  // sequencer, which decides one cycle ahead of the frame start, admits it
+  // at the first frame start three or more cycles after its last beat.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (commit && buf_write == 1'(e)) begin
-        buf_age[e] <= '0;
-      end else if (buf_age[e] != 2'd2) begin
-        buf_age[e] <= buf_age[e] + 2'd1;
+        buf_ripe[e] <= 1'b0;
+      end else begin
+        buf_ripe[e] <= 1'b1;
       end
     end
   end
@@ -228,7 +231,7 @@ module tagger_input (
     end
   end
 
-  assign jet_ready = buf_valid[buf_read] && buf_age[buf_read] == 2'd2;
+  assign jet_ready = buf_valid[buf_read] && buf_ripe[buf_read];
   assign admit_tag = buf_tag[buf_read];
   assign admit_deadline = buf_deadline[buf_read];
   assign busy_in = (|buf_valid) || jet_state == JET_KEEP || starting;
