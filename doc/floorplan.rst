@@ -1,0 +1,87 @@
+Floorplan
+=========
+
+Tile
+----
+
+The tile is twice as tall as wide. Its core is sized at 58% utilization
+from the synthesized area with every flop counted as its scan flop, which
+gives 81.432 x 162.864 um for the 46,544 cells of the trial synthesis (the
+plan's 60 x 120 um assumed 26,000 cells). All 722 signal pins sit on the
+south edge, the short edge that faces the spine, alternating between M3
+and M5 at a 0.110 um step, with the clock at the middle of the edge. The
+pair unit and the port registers lie next to the pins, the lane groups
+further up. Routing and the supply use M1 to M5, and the supply reaches
+the top as M5 stripes.
+
+Top
+---
+
+Two rows of eight tiles face a horizontal spine: the north row is placed
+R0 and the south row MX, so both rows' pin edges face it. A full-height hub
+at the die centre separates tile columns 0 to 3 from 4 to 7. Tile
+``8h + p`` sits in column ``p / 2`` counted out from the hub in half ``h``
+(0 west, 1 east), with even ``p`` in the north row, so the gather chains
+run from the outer tiles to the hub.
+
+With tile width ``w``, height ``h = 2w``, plain channels ``ch``, spine
+height ``S``, hub width ``C`` and margin ``m``, the die is
+``2m + 8w + 6ch + C`` wide and ``2m + 2h + S`` tall. A die exactly twice
+as wide as tall therefore needs ``C = 2S + 2m - 6ch``.
+
+The spine height comes from its busiest point, just west of the hub,
+where about 1,200 bits run side by side: 474 broadcast bits from the hub
+(weight word 256, control word 52, keys and values 64 each, constituent
+bus 37, reset), 370 own-constituent bits and the 201 bits of the gather
+chains. Horizontal wires use M4 (20.8 tracks per um) and M6 (15.6 tracks
+per um). At 55% use of both, with the rest left to local nets, pin access
+and straps, that is 20 bits per um, so ``S = 60`` um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Planned
+     - Built (after snapping to sites and rows)
+   * - Tile ``w`` x ``h``
+     - 60 x 120 um
+     - 81.432 x 162.864 um
+   * - Channel ``ch``
+     - 6 um
+     - 5.994 um
+   * - Spine ``S``
+     - 40 um
+     - 59.940 um
+   * - Margin ``m``
+     - 3 um
+     - 4.266 um
+   * - Hub ``C``
+     - 50 um
+     - 92.448 um
+   * - Die
+     - 572 x 286 um
+     - 788.400 x 394.200 um
+
+The margin was raised from 4.0 to 4.266 um because the tile is 603.2 rows
+tall: the raised margin puts every tile row on the top's row grid.
+
+The SRAM (33.25 x 46.8 um) is placed unrotated in the hub's east part,
+just north of the spine, with its pins on its west edge facing the hub
+logic. Only the spine and the hub have rows; the channels and the tile
+rows' outer margins are blocked, so they carry no cells.
+
+Pins: ``cin_*`` on the west edge and ``tag_*`` on the east edge, centred
+on the spine (M4 and M6); ``cfg_*``, ``cfg_clk``, ``cfg_rst_n``, ``clk`` and
+``rst_n`` on the north edge over the hub and ``scan_*`` on the south edge
+over the hub (M5).
+
+Power
+-----
+
+The top's grid has M1 and M2 rails in its rows, M5 stripes in the spine,
+the hub and over the SRAM, M6 straps of 0.288 um every 10.8 um, M7 straps
+of 0.544 um every 21.6 um, and an M8/M9 mesh of 1.6 um straps every
+43.2 um. The tiles' M5 stripes meet the M6 straps. The mesh is fed at
+fixed points on M9 that stand for the chip grid above the block: 45 VDD
+and 36 VSS points, 86.4 um apart. The 3% static drop per rail is shared as
+1% inside the tile and 2% at the top.
