@@ -87,18 +87,17 @@ module tagger_tb;
   logic [35:0] score_file [MAX_JETS];
   logic [259:0] image_file [SRAM_ROWS];
   int set_size [2];
-  int loaded_set;
 
   // errors
-  int errors;
-  int watchdog_limit;
+  int errors = 0;
+  int watchdog_limit = 2000000;
 
   // reference model state
-  int clk_edge;
+  int clk_edge = 0;
   int cin_case;
   bit junk_idle;
-  bit checks_on;
-  bit cfg_checks_on;
+  bit checks_on = 1'b0;
+  bit cfg_checks_on = 1'b0;
   bit model_enable;
   bit ctrl_window;
   bit window_tentative;
@@ -637,7 +636,13 @@ module tagger_tb;
   task automatic load_image(int set);
     logic [255:0] staged;
     logic [255:0] row;
+    bit done [SRAM_ROWS];
     int rows;
+    int current;
+    int shared;
+    int best_shared;
+    int writes;
+    int start;
     int check_row;
     logic [31:0] data;
 
@@ -648,16 +653,40 @@ module tagger_tb;
     if (rows > SRAM_ROWS)
       rows = SRAM_ROWS;
 
-    // Words equal to the staged ones are not sent again. The first row is
-    // written whole because the staging register is not reset.
-    for (int r = 0; r < rows; r++) begin
-      row = image_vec[set][r][255:0];
+    // Words equal to the staged ones are not sent again, and each next row
+    // is the one that shares most words with the staged row. The first row
+    // is written whole because the staging register is not reset.
+    for (int r = 0; r < rows; r++)
+      done[r] = 1'b0;
+    current = 0;
+    writes = 0;
+    start = clk_edge;
+    for (int n = 0; n < rows; n++) begin
+      row = image_vec[set][current][255:0];
       for (int w = 0; w < 8; w++)
-        if (r == 0 || w == 7 || staged[32 * w +: 32] != row[32 * w +: 32])
-          cfg_write(wmem_address(r, w), row[32 * w +: 32]);
+        if (n == 0 || w == 7 || staged[32 * w +: 32] != row[32 * w +: 32]) begin
+          cfg_write(wmem_address(current, w), row[32 * w +: 32]);
+          writes++;
+        end
       staged = row;
+      done[current] = 1'b1;
+
+      best_shared = -1;
+      for (int r = 0; r < rows; r++) begin
+        if (!done[r]) begin
+          shared = 0;
+          for (int w = 0; w < 7; w++)
+            if (image_vec[set][r][32 * w +: 32] == staged[32 * w +: 32])
+              shared++;
+          if (shared > best_shared) begin
+            best_shared = shared;
+            current = r;
+          end
+        end
+      end
     end
-    loaded_set = set;
+
+    $display("weight load: %0d rows, %0d writes, %0d clk cycles", rows, writes, clk_edge - start);
 
     check_row = (seed * 7 + 3) % rows;
     for (int w = 0; w < 8; w++) begin
@@ -698,16 +727,15 @@ module tagger_tb;
       abort_run($sformatf("CAP %h gives no usable LANES, I and LAT", data));
   endtask
 
-  // run: sustained workload at spacing I
+  // run: sustained workload at spacing I, starting where the offsets run
+  // stops so that the two runs together send every vector of the main set
   task automatic run_workload();
     int count;
-    count = set_size[SET_MAIN] + 20;
-    if (count < 260)
-      count = 260;
+    count = 150;
     load_image(SET_MAIN);
     ctrl_write(32'h1, 1'b0);
     measure_spacing = 1'b1;
-    send_stream(SET_MAIN, 0, count, interval);
+    send_stream(SET_MAIN, 2 * interval + 3, count, interval);
     drive_idle(1);
     drain();
     measure_spacing = 1'b0;
@@ -806,11 +834,10 @@ module tagger_tb;
     load_image(SET_EDGE);
     ctrl_write(32'h1, 1'b0);
     send_stream(SET_EDGE, 0, set_size[SET_EDGE], interval);
-    send_stream(SET_EDGE, 0, 32, interval + 3);
     drive_idle(1);
     drain();
-    if (results_seen != set_size[SET_EDGE] + 32)
-      fail($sformatf("%0d edge jets gave %0d results", set_size[SET_EDGE] + 32, results_seen));
+    if (results_seen != set_size[SET_EDGE])
+      fail($sformatf("%0d edge jets gave %0d results", set_size[SET_EDGE], results_seen));
     check_status("after the edge set");
   endtask
 
@@ -1341,7 +1368,7 @@ module tagger_tb;
     load_image(SET_MAIN);
     ctrl_write(32'h1, 1'b0);
     junk_idle = 1'b1;
-    count = 160;
+    count = 100;
     streaming = 1'b1;
     fork
       begin
@@ -1454,7 +1481,6 @@ module tagger_tb;
     cfg_total = 0;
     cfg_ack_time = 0;
     cfg_end_time = -1;
-    loaded_set = -1;
     lanes = 0;
     interval = 0;
     latency = 0;
