@@ -90,7 +90,7 @@ module tagger_tb;
 
   // errors
   int errors = 0;
-  int watchdog_limit = 2000000;
+  int watchdog_limit = 100000;
 
   // reference model state
   int clk_edge = 0;
@@ -446,8 +446,9 @@ module tagger_tb;
     end
   end
 
-  // register port monitor; the bench drives on falling edges, so the
-  // request is taken on the rising edge, as the port takes it
+  // register port monitor
+  // The bench drives on falling edges, so the request is sampled on the
+  // rising edge, where the port samples it.
   always @(posedge cfg_clk) begin
     cfg_req_sampled = cfg_req;
     cfg_reset_sampled = cfg_rst_n;
@@ -484,10 +485,10 @@ module tagger_tb;
   endtask
 
   // A transfer starts at the next cfg_clk falling edge, or at once when the
-  // caller stands on the edge that ended the last transfer or asks for it
-  // with at_once. With reset_at >= 0, cfg_rst_n is pulsed
-  // that many cycles after the request rises, abandoning the transfer if it
-  // has not finished, and the task returns on the edge that ends the reset.
+  // caller stands on the edge that ended the last transfer or sets at_once.
+  // With reset_at >= 0, cfg_rst_n is pulsed that many cycles after the
+  // request rises, abandoning the transfer if it has not finished, and the
+  // task returns on the edge that ends the reset.
   task automatic cfg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit acked,
                               input int reset_at, input bit at_once);
@@ -849,7 +850,7 @@ module tagger_tb;
     index = 0;
     send_spaced(make_case(SET_MAIN, index++), interval);
 
-    // a gap after one, two or three beats; the beats after it are strays
+    // a gap after one, two or three beats, with stray beats after it
     for (int gap = 1; gap <= 3; gap++) begin
       for (int k = 0; k < 4; k++) begin
         if (k == gap)
@@ -1086,6 +1087,7 @@ module tagger_tb;
     drain();
     if (cut_seen)
       next_number = cut_number;
+    $display("disable in mid-stream: the next jet number is %0d", next_number);
     check_status("after disabling in mid-stream");
     status_clear(32'h1 << REFUSED);
     expect_row(SCRATCH_ROW, expected_row, "commit while busy");
@@ -1437,7 +1439,6 @@ module tagger_tb;
   initial begin
     errors = 0;
     clk_edge = 0;
-    watchdog_limit = 2000000;
     checks_on = 1'b0;
     cfg_checks_on = 1'b0;
     cfg_prev_ack = 1'b0;
@@ -1510,6 +1511,7 @@ module tagger_tb;
     read_set(SET_EDGE, "edge");
     initial_reset();
     read_capability();
+    watchdog_limit = (test_name == "saturate") ? 1200000 : 40000 + 600 * interval;
 
     case (test_name)
       "workload": run_workload();
