@@ -25,24 +25,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tagger_tb",
-    "files": ["tb/tagger_tb.sv"],
+    "files": [
+      "tb/tagger_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=offsets",
+      "+test=overrun",
+      "+test=edge",
+      "+test=protocol",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tagger_model.py",
-  "macros": ["fakeram7_64x256", "tagger_tile"],
+  "macros": [
+    "fakeram7_64x256",
+    "tagger_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top.mk", "sdc": ["constraints/tagger.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/tagger.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -14,8 +14,18 @@
     "rtl/tagger_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tagger_tb",
     "files": [
@@ -33,16 +43,40 @@
       "tb/tagger_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=offsets",
+      "+test=overrun",
+      "+test=edge",
+      "+test=protocol",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tagger_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile.mk", "sdc": ["constraints/tagger_tile.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile.mk",
+    "sdc": [
+      "constraints/tagger_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
