@@ -19,3 +19,8 @@ EQUIVALENCE = tools/equivalence.sh
 
 # Versions go into every stage's content stamp.
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
+
+# Clock tree options of the layout tool beyond OpenROAD's. The skew bound
+# keeps the tree from spending skew on timing, which would move the port
+# registers off the mean clock arrival that the port budgets count from.
+CTS_OPTIONS = -max_skew 30
