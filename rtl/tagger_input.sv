@@ -227,7 +227,12 @@ module tagger_input (
     if (start_keep) begin
       buf_const[buf_write][3:0] <= beat_data;
     end else if (jet_state == JET_KEEP && beat_valid && !beat_first) begin
-      buf_const[buf_write][4*beat_index +: 4] <= beat_data;
+      // Constant slices: one synthesis front end lost the indexed form.
+      case (beat_index)
+        2'd1: buf_const[buf_write][7:4] <= beat_data;
+        2'd2: buf_const[buf_write][11:8] <= beat_data;
+        default: buf_const[buf_write][15:12] <= beat_data;
+      endcase
     end
   end
 

@@ -397,7 +397,7 @@ module tile_pair
 
   // Stage 10: pair store
   logic [15:0] st_bias [NB_PAIR][16][2];
-  logic [15:0] st_pad [NB_PAIR];
+  logic [NB_PAIR-1:0][15:0] st_pad;
 
   always_ff @(posedge clk) begin
     if (pr9_valid) begin
