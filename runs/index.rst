@@ -30,6 +30,17 @@ clocks are still ideal. Records of the runs follow the table.
      -
      -
      -
+   * - bench-frontend
+     - top
+     - 8b0f362
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - tile-trial
      - tile
      - cddb288
@@ -46,3 +57,4 @@ clocks are still ideal. Records of the runs follow the table.
 
    schedule-lanes
    tile-trial
+   bench-frontend
