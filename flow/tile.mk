@@ -71,3 +71,64 @@ tile-early: tile-place
 tile-eqcheck: tile-place
 	$(EQUIVALENCE) $(TILE) $(TILE_BUILD)/equivalence/synth $(TILE_REPORTS)/synth/stages synth $(TILE_BUILD)/1_synth.v $(TILE_RTL)
 	$(EQUIVALENCE) $(TILE) $(TILE_BUILD)/equivalence/placed $(TILE_REPORTS)/synth/stages placed $(TILE_BUILD)/3_place.odb $(TILE_RTL)
+
+# Back end: clock tree, routing, fill, GDS and the routed tile's views
+TILE_BACK_COMMON := flow/tile/corners.tcl flow/common/stage.tcl flow/tile/settings.tcl
+TILE_CTS_IN := $(TILE_BUILD)/3_place.odb $(TILE_SDC) $(TILE_BACK_COMMON) flow/tile/cts.tcl $(TILE_MAKE)
+TILE_ROUTE_IN := $(TILE_BUILD)/4_cts.odb $(TILE_SDC) $(TILE_BACK_COMMON) flow/tile/route.tcl flow/tile/finish.tcl $(TILE_MAKE)
+TILE_GDS_IN := $(TILE_BUILD)/6_final.def flow/tile/gds.py $(TILE_MAKE)
+TILE_FINAL_VIEWS := $(TILE_BUILD)/tagger_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/tagger_tile_$(corner).lib)
+TILE_FINAL_VIEWS_IN := $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_SDC) flow/tile/views.tcl $(TILE_MAKE) \
+                       $(TILE_FINAL_VIEWS)
+
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE_GDS_LEFS := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L SL,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,L SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: tile-cts tile-route tile-gds tile-final-views
+
+tile-cts: tile-place
+	@if $(call unchanged,$(TILE_BUILD)/4_cts.sha256,$(TILE_CTS_IN)); then echo "tile-cts: inputs unchanged"; else \
+	  rm -f $(TILE_BUILD)/4_cts.sha256 && \
+	  $(TILE_LAYOUT_ENV) CTS_OPTIONS="$(CTS_OPTIONS)" $(LAYOUT) flow/tile/cts.tcl > $(TILE_LOGS)/4_cts.log 2>&1 && \
+	  $(CHECK_LAYOUT_LOG) $(TILE_LOGS)/4_cts.log && \
+	  grep -h "^4_\|^SLVT\|^Design area" $(TILE_LOGS)/4_cts.log && \
+	  $(call seal,$(TILE_BUILD)/4_cts.sha256,$(TILE_CTS_IN)); fi
+
+tile-route: tile-cts
+	@if $(call unchanged,$(TILE_BUILD)/6_final.sha256,$(TILE_ROUTE_IN)); then echo "tile-route: inputs unchanged"; else \
+	  rm -f $(TILE_BUILD)/6_final.sha256 && \
+	  $(TILE_LAYOUT_ENV) $(LAYOUT) flow/tile/route.tcl > $(TILE_LOGS)/5_route.log 2>&1 && \
+	  $(CHECK_LAYOUT_LOG) $(TILE_LOGS)/5_route.log && \
+	  $(TILE_LAYOUT_ENV) $(LAYOUT) flow/tile/finish.tcl > $(TILE_LOGS)/6_final.log 2>&1 && \
+	  $(CHECK_LAYOUT_LOG) $(TILE_LOGS)/6_final.log && \
+	  grep -h "^5_\|^antenna\|^detailed route\|^6_\|^router\|^Design area" $(TILE_LOGS)/5_route.log $(TILE_LOGS)/6_final.log && \
+	  $(call seal,$(TILE_BUILD)/6_final.sha256,$(TILE_ROUTE_IN)); fi
+
+# The GDS is streamed from the final DEF with the platform's layer map,
+# the kit's cells merged in from its own GDS files at run time.
+tile-gds: tile-route
+	@if $(call unchanged,$(TILE_BUILD)/6_final_gds.sha256,$(TILE_GDS_IN)); then echo "tile-gds: inputs unchanged"; else \
+	  rm -f $(TILE_BUILD)/6_final_gds.sha256 $(TILE_BUILD)/6_final.gds && \
+	  klayout -zz -rd in_def=$(TILE_BUILD)/6_final.def -rd lyt=$(TILE_PLATFORM)/KLayout/asap7.lyt \
+	    -rd lefs="$(TILE_GDS_LEFS)" -rd gds="$(TILE_CELL_GDS)" -rd top=$(TILE) -rd out=$(TILE_BUILD)/6_final.gds \
+	    -r flow/tile/gds.py > $(TILE_LOGS)/6_gds.log 2>&1 && \
+	  grep -h "^wrote" $(TILE_LOGS)/6_gds.log && test -s $(TILE_BUILD)/6_final.gds && \
+	  $(call seal,$(TILE_BUILD)/6_final_gds.sha256,$(TILE_GDS_IN)); fi
+
+# The routed tile's views take the names of the placed tile's, which the
+# top reads. They are written after tile-views, so that its stamp holds
+# and it leaves them alone until the placement changes. The views are
+# among their own inputs, so that placed views written over them later
+# are replaced on the next call.
+tile-final-views: tile-route tile-views
+	@if $(call unchanged,$(TILE_BUILD)/views_final.sha256,$(TILE_FINAL_VIEWS_IN)); then echo "tile-final-views: inputs unchanged"; else \
+	  rm -f $(TILE_BUILD)/views_final.sha256 && \
+	  for corner in SS TT FF; do \
+	    CORNER=$$corner VIEW_STAGE=6_final BUILD_DIR=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) \
+	      $(LAYOUT) flow/tile/views.tcl > $(TILE_LOGS)/views_final_$$corner.log 2>&1 && \
+	    $(CHECK_LAYOUT_LOG) $(TILE_LOGS)/views_final_$$corner.log && \
+	    grep -h "^wrote" $(TILE_LOGS)/views_final_$$corner.log || exit 1; \
+	  done && \
+	  $(call seal,$(TILE_BUILD)/views_final.sha256,$(TILE_FINAL_VIEWS_IN)); fi

@@ -32,6 +32,5 @@ Verilator. Two constructs differed:
 After both changes all ten runs pass on the front end's reading, and the
 mutant check ran to the end: 25 of 30 mutants caught over all modules
 (bar 26) and the control-logic bar met. The survivors are listed in
-tb/pending. The tile's synthesized netlist had already been proved equal
-to its RTL by the equivalence tool, whose reading of the pair store agreed
-with the simulators', so the tile's netlists were not affected.
+tb/pending. The tile's netlists are proved equal to the changed RTL again by
+``make tile-eqcheck`` in CI.

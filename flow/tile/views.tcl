@@ -12,7 +12,17 @@ foreach vt {L SL} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}${vt}VT_${corner}_nldm_2*.lib.gz]
   }
 }
-read_db $::env(BUILD_DIR)/3_place.odb
+
+# The placed tile by default, or a routed stage (VIEW_STAGE) with its
+# extracted wires
+set stage 3_place
+if {[info exists ::env(VIEW_STAGE)]} { set stage $::env(VIEW_STAGE) }
+set routed [expr {$stage ne "3_place"}]
+read_db $::env(BUILD_DIR)/$stage.odb
+if {$routed} {
+  read_spef $::env(BUILD_DIR)/$stage.spef
+  set ::clock_tree_built 1
+}
 
 # Model constraints
 # The tile's own SDC without set_driving_cell, which would add the port
@@ -30,9 +40,12 @@ close $out
 read_sdc $sdc
 source $platform/setRC.tcl
 
-# The tile is only placed, so the clocks are ideal and its wires are
-# estimated from the placement.
-estimate_parasitics -placement
+# A placed tile has ideal clocks and wires estimated from the placement.
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name tagger_tile_$corner $::env(BUILD_DIR)/tagger_tile_$corner.lib
 puts "wrote the $corner model"
