@@ -52,9 +52,21 @@ clocks are still ideal. Records of the runs follow the table.
      - not run
      - 6,714 (synthesis)
      - 46,544 (synthesis), 49,053 (placed)
+   * - top-trial
+     - top
+     - 6232357
+     - detailed placement
+     - -10.6
+     - -13.6
+     - not run
+     - not run
+     - not run
+     -
+     - 35,357 (synthesis, top's own)
 
 .. toctree::
 
    schedule-lanes
    tile-trial
    bench-frontend
+   top-trial
