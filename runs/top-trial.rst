@@ -36,9 +36,9 @@ through the SRAM +492 ps, to the output ports +85 ps. No register was
 moved by hand.
 
 Cell count. About 9,800 of the cells are inverters, one for almost
-every flop, because the kit's flops with an unmapped reset give only an
-inverted output and synthesis keeps every register in its own polarity
-(needed for the equivalence proofs). The same holds in the tile. The
+every flop, because synthesis maps the registers to the kit's DFFHQN flops, which
+have only an inverted output, and keeps every register in its own
+polarity (needed for the equivalence proofs). The same holds in the tile. The
 exchange (13,772 cells, 5,532 flops) and the class head (10,484 cells)
 are most of the rest; their registers are those that the plan's gather
 chains, repeaters and x store require.
