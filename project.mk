@@ -39,4 +39,5 @@ mutants-top:
 	signoff run signoff/tagger.toml -j $(THREADS) --only mutants --out build/signoff/ci_mutants
 
 ci:
-	@scripts/run_steps.sh model-check schedule-check bench-top bench-tile tile-check tile-eqcheck tile-early
+	@scripts/run_steps.sh model-check schedule-check bench-top bench-tile tile-check tile-eqcheck tile-early \
+	  top-check top-early mutants-top
