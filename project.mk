@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SCHED_BUILD := build/schedule
 
-.PHONY: model-check schedule-check cases bench-top bench-tile mutants-top early-top ci
+.PHONY: model-check schedule-check schedule-solve cases bench-top bench-tile mutants-top mutants-tile ci
 
 model-check:
 	$(PYTHON) model/test_model.py
@@ -38,6 +38,9 @@ bench-tile:
 mutants-top:
 	signoff run signoff/tagger.toml -j $(THREADS) --only mutants --out build/signoff/ci_mutants
 
+mutants-tile:
+	signoff run signoff/tagger_tile.toml -j $(THREADS) --only mutants --out build/signoff/ci_mutants_tile
+
 ci:
 	@scripts/run_steps.sh model-check schedule-check bench-top bench-tile tile-check tile-eqcheck tile-early \
-	  top-check top-early mutants-top
+	  top-check top-early mutants-top mutants-tile
