@@ -17,6 +17,9 @@ CHECK_LAYOUT_LOG = tools/hooks/check_log.sh layout
 # Equivalence of a netlist or a placed database with the RTL
 EQUIVALENCE = tools/equivalence.sh
 
+# Four-state simulation: FILES.f and --top name the bench
+SIMULATE = poppy sim
+
 # Versions go into every stage's content stamp.
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
 
