@@ -51,7 +51,7 @@ def bench(signals, path):
     checks = []
     for number, signal in enumerate(signals):
         checks.append("      if ($isunknown(dut.%s)) begin\n"
-                      "        if (!seen[%d]) $display(\"X after reset: %s at %%0t\", $time);\n"
+                      "        if (!seen[%d]) $display(\"X after reset: %s, cycle %%0d after both resets\", checked);\n"
                       "        seen[%d] = 1'b1;\n"
                       "      end" % (signal, number, signal, number))
     text = f"""`timescale 1ns/1ps
