@@ -14,7 +14,7 @@ sys.path.insert(0, HERE)
 
 import sram_image  # noqa: E402
 from tagger_model import (  # noqa: E402
-    CLASSES, CONSTITUENTS, FEATURES, Params, class_score, dot, embed, embed_input, is_padding,
+    CLASSES, CONSTITUENTS, FEATURES, SHIFT_NAMES, Params, class_score, dot, embed, embed_input, is_padding,
     output_projection, pack_constituent, pair_bias, project, rhu, run_jet, scores, softmax,
     value_sum,
 )
@@ -25,8 +25,10 @@ DEFAULT_MAP = os.path.join(ROOT, "sched", "sram_map.json")
 
 MAIN_SEED = 20240611
 EDGE_SEED = 20240612
+FLAT_SEED = 20240613
 MAIN_JETS = 240
 EDGE_JETS = 160
+FLAT_FULL_JETS = 48
 CALIBRATION_JETS = 160
 SATURATION_POOL = 1500
 SATURATION_JETS = 4
@@ -394,6 +396,28 @@ def edge_set():
     return params, groups
 
 
+def flat_set():
+    """Main's weights under another constant word, so that the image differs in one row."""
+    params, _ = main_set()
+    rng = random.Random(FLAT_SEED)
+
+    # A flat class head weighs every tile alike, so each tile's layer-2 output
+    # reaches the scores. With s_sm2 = 0, near-constant q and k and a pair bias
+    # of ln(dr2) alone, the layer-2 scores of a row lie close together and
+    # their low bits move the softmax.
+    fixed = {"s_hsm": 15, "s_sm2": 0, "s_q2": 9, "s_k2": 13, "s_out2": 6}
+    for name, value in fixed.items():
+        params.set_shift(name, value)
+    params.layers[1].a = 1
+    params.layers[1].c = 0
+    calibration = [random_jet(rng, live=16) for _ in range(CALIBRATION_JETS)]
+    calibrate(params, calibration, set(SHIFT_NAMES) - {"s_pool", "s_head"}, limit=0.03, center=False)
+
+    groups = [("All 16 constituents live", [random_jet(rng, live=16) for _ in range(FLAT_FULL_JETS)]),
+              ("Random jets with 9 to 15 live constituents", [random_jet(rng, live=live) for live in range(9, 16)])]
+    return params, groups
+
+
 # Output
 
 def jet_hex(jet):
@@ -488,6 +512,12 @@ SET_NOTES = {
             "(the whole ``Bpid`` row of particle ID 7 is -128), the pair-bias coefficients at -128 and "
             "127, and shifts of 15 (``s_sm1``, ``s_o1``) and 0 (``s_out1``, ``s_sm2``, ``s_hsm``). The pair bias "
             "saturates often, so ``sat16`` is exercised. The jets are directed cases first, then random ones.",
+    "flat": "The main weight set under another constant word, so its image differs from the main one in that "
+            "row alone. The class head is flat (``s_hsm`` = 15), so every live tile's layer-2 output reaches the "
+            "scores with the same weight. The layer-2 scores of a row lie close together, because q and k are "
+            "shifted down to a few units (``s_q2`` = 9, ``s_k2`` = 13) and the pair bias is ``ln(dr2)`` alone "
+            "(``a_2`` = 1, ``c_2`` = 0), and ``s_sm2`` = 0 lets their low bits move the softmax. ``s_pool`` and "
+            "``s_head`` were chosen on calibration jets as in the main set.",
 }
 
 
@@ -561,7 +591,7 @@ def main():
     if os.path.exists(options.map):
         layout = sram_image.load_map(options.map)
     sections = []
-    for name, build in (("main", main_set), ("edge", edge_set)):
+    for name, build in (("main", main_set), ("edge", edge_set), ("flat", flat_set)):
         params, groups = build()
         params.check()
         sections.append(write_set(name, params, groups, layout))

@@ -181,7 +181,7 @@ def test_padding_contents_are_ignored():
 def test_case_files_are_current():
     cases = os.path.join(HERE, "..", "tests", "cases")
     layout = sram_image.load_map(os.path.join(HERE, "..", "sched", "sram_map.json"))
-    for name in ("main", "edge"):
+    for name in ("main", "edge", "flat"):
         folder = os.path.join(cases, name)
         params = model.load_params(os.path.join(folder, "params.json"))
         image = sram_image.read_hex(os.path.join(folder, "sram.hex"))
