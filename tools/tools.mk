@@ -27,3 +27,7 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
 # keeps the tree from spending skew on timing, which would move the port
 # registers off the mean clock arrival that the port budgets count from.
 CTS_OPTIONS = -max_skew 30
+
+# Layout tool settings beyond OpenROAD's for the top's back end, sourced by
+# its stage scripts (LAYOUT_SETTINGS in their environment)
+TOP_LAYOUT_SETTINGS = tools/hooks/top_layout.tcl
