@@ -86,10 +86,11 @@ def main():
         least = min(slacks[name] for name in unnamed)
         print("none  %5d registers, worst setup slack %8.1f ps" % (len(unnamed), least))
         problems.append("%d registers carry no stage prefix, such as %s" % (len(unnamed), sorted(unnamed)[0]))
-    if problems:
-        fail("; ".join(problems))
     stage, (slack, register, count) = min(worst.items(), key=lambda item: item[1][0])
-    print("stage slack: %d stages, %d registers, worst %.1f ps in %s" % (len(prefixes), len(slacks), slack, stage))
+    figure = "%d stages, %d registers, worst %.1f ps in %s" % (len(prefixes), len(slacks), slack, stage)
+    if problems:
+        fail(figure + "; " + "; ".join(problems))
+    print("stage slack: " + figure)
 
 
 if __name__ == "__main__":
