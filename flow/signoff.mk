@@ -1,0 +1,88 @@
+# The project's own measurements beside sign-off, one line each
+
+OWN_BUILD := build/own
+OWN_LOGS := $(OWN_BUILD)/logs
+OWN_THREADS ?= 2
+OWN_RESULTS := $(OWN_BUILD)/results.txt
+OWN_CHECK = python3 scripts/own_check.py --results $(OWN_RESULTS)
+OWN_CELL_LEFS := $(foreach vt,L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Layouts: the routed one of each level once it exists, else the placed one
+OWN_TILE_STAGE := $(if $(wildcard $(TILE_BUILD)/6_final.odb),6_final,3_place)
+OWN_TOP_STAGE := $(if $(wildcard $(TOP_BUILD)/6_final.odb),6_final,3_place)
+OWN_TILE_SPEF := $(if $(filter 6_final,$(OWN_TILE_STAGE)),SPEF=$(TILE_BUILD)/6_final.spef)
+OWN_TILE_NETLIST := $(OWN_BUILD)/tile_$(OWN_TILE_STAGE).v
+OWN_TOP_NETLIST := $(OWN_BUILD)/top_$(OWN_TOP_STAGE).v
+
+# The clock tree is read from the routed tile, else from the tree stage
+OWN_TREE_STAGE := $(if $(wildcard $(TILE_BUILD)/6_final.odb),6_final,4_cts)
+OWN_TREE_SPEF := $(if $(filter 6_final,$(OWN_TREE_STAGE)),SPEF=$(TILE_BUILD)/6_final.spef)
+
+OWN_TILE_ENV := FLOW_DIR=flow SDC_FILE=$(TILE_SDC)
+
+# Scan shift at both levels
+OWN_SCAN_TILE = DATABASE=$(TILE_BUILD)/$(OWN_TILE_STAGE).odb NETLIST_OUT=$(OWN_TILE_NETLIST) \
+  $(LAYOUT) scripts/write_netlist.tcl && \
+  python3 scripts/scan_shift.py --top $(TILE) --netlist $(OWN_TILE_NETLIST) --chains $(TILE_BUILD)/scan_chains.txt \
+  --clock clk --build $(OWN_BUILD)/scan_tile --threads $(OWN_THREADS)
+
+# At the top, chains 0 to 7 each run through two tiles' four chains. The
+# tiles go in as the scan cones of their own netlist, so that the build
+# holds one tile's flops and tree rather than all of its logic 16 times.
+OWN_SCAN_TOP = DATABASE=$(TILE_BUILD)/$(OWN_TILE_STAGE).odb NETLIST_OUT=$(OWN_TILE_NETLIST) \
+  $(LAYOUT) scripts/write_netlist.tcl && \
+  DATABASE=$(TOP_BUILD)/$(OWN_TOP_STAGE).odb NETLIST_OUT=$(OWN_TOP_NETLIST) $(LAYOUT) scripts/write_netlist.tcl && \
+  python3 scripts/scan_shift.py --top $(TOP) --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_TILE_NETLIST) \
+  --model tb/models/fakeram7_64x256.sv --chains $(TOP_BUILD)/scan_chains.txt \
+  --cone $(TILE) --inner-chains $(TILE_BUILD)/scan_chains.txt --tiles-per-chain 2 --through 8 \
+  --clock clk --clock cfg_clk --build $(OWN_BUILD)/scan_top --threads $(OWN_THREADS)
+
+OWN_RESET = python3 scripts/reset_x.py --simulator "$(SIMULATE)" --design $(TOP_JSON) \
+  --model tb/models/fakeram7_64x256.sv --model tb/cells/icg_model.sv --build $(OWN_BUILD)/reset_x
+
+OWN_SLVT_TILE = python3 scripts/slvt_share.py --def $(TILE_BUILD)/$(OWN_TILE_STAGE).def $(OWN_CELL_LEFS) \
+  --settings flow/tile/settings.tcl
+OWN_SLVT_TOP = python3 scripts/slvt_share.py --def $(TOP_BUILD)/$(OWN_TOP_STAGE).def $(OWN_CELL_LEFS) \
+  --settings flow/tile/settings.tcl
+
+# Register timing dumps for the stage table and the cloning record
+OWN_STAGE_SLACK = $(OWN_TILE_ENV) $(OWN_TILE_SPEF) DATABASE=$(TILE_BUILD)/$(OWN_TILE_STAGE).odb \
+  OUT=$(OWN_BUILD)/tile_$(OWN_TILE_STAGE)_registers.txt $(LAYOUT) scripts/register_timing.tcl && \
+  python3 scripts/stage_slack.py --registers $(OWN_BUILD)/tile_$(OWN_TILE_STAGE)_registers.txt --stages doc/stages.rst
+
+OWN_CLONES = $(OWN_TILE_ENV) DATABASE=$(TILE_BUILD)/3_2_timing.odb OUT=$(OWN_BUILD)/tile_3_2_timing_registers.txt \
+  $(LAYOUT) scripts/register_timing.tcl && \
+  $(OWN_TILE_ENV) DATABASE=$(TILE_BUILD)/3_place.odb OUT=$(OWN_BUILD)/tile_3_place_registers.txt \
+  $(LAYOUT) scripts/register_timing.tcl && \
+  python3 scripts/clone_record.py --before $(OWN_BUILD)/tile_3_2_timing_registers.txt \
+  --after $(OWN_BUILD)/tile_3_place_registers.txt --out $(OWN_BUILD)/cloning_tile.txt
+
+OWN_TREE = $(OWN_TILE_ENV) $(OWN_TREE_SPEF) DATABASE=$(TILE_BUILD)/$(OWN_TREE_STAGE).odb \
+  CTS_OPTIONS="$(CTS_OPTIONS)" CTS_SCRIPT=flow/tile/cts.tcl $(LAYOUT) scripts/clock_tree.tcl
+
+# Floorplan checks of each level, on the layouts as they stand
+OWN_FLOORPLAN_TILE = $(MAKE) --no-print-directory -o tile-place tile-check
+OWN_FLOORPLAN_TOP = $(MAKE) --no-print-directory -o top-place top-check
+
+.PHONY: signoff-own
+
+# Every check runs, whatever the one before it gave.
+signoff-own: override THREADS = $(OWN_THREADS)
+signoff-own:
+	@mkdir -p $(OWN_LOGS) && rm -f $(OWN_RESULTS)
+	@$(OWN_CHECK) --name "scan shift, tile" --figure '^scan shift' --log $(OWN_LOGS)/scan_tile.log '$(OWN_SCAN_TILE)'; \
+	$(OWN_CHECK) --name "scan shift, top" --figure '^scan shift' --log $(OWN_LOGS)/scan_top.log '$(OWN_SCAN_TOP)'; \
+	$(OWN_CHECK) --name "reset from X" --figure '^reset from X' --log $(OWN_LOGS)/reset_x.log '$(OWN_RESET)'; \
+	$(OWN_CHECK) --name "SLVT share, tile" --figure 'SLVT' --log $(OWN_LOGS)/slvt_tile.log '$(OWN_SLVT_TILE)'; \
+	$(OWN_CHECK) --name "SLVT share, top" --figure 'SLVT' --log $(OWN_LOGS)/slvt_top.log '$(OWN_SLVT_TOP)'; \
+	$(OWN_CHECK) --name "stage slack, tile" --figure '^stage slack' --log $(OWN_LOGS)/stage_slack.log '$(OWN_STAGE_SLACK)'; \
+	$(OWN_CHECK) --name "cloning record, tile" --figure '^cloning record' --log $(OWN_LOGS)/cloning.log '$(OWN_CLONES)'; \
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(OWN_CHECK) --name "clock tree $$corner, tile" --figure '^clock tree' \
+	    --log $(OWN_LOGS)/clock_tree_$$corner.log '$(OWN_TREE)'; \
+	done; \
+	$(OWN_CHECK) --name "floorplan, tile" --figure '^(utilization|die|floorplan check)' \
+	  --log $(OWN_LOGS)/floorplan_tile.log '$(OWN_FLOORPLAN_TILE)'; \
+	$(OWN_CHECK) --name "floorplan, top" --figure '^(die|channels|FAIL|floorplan check)' \
+	  --log $(OWN_LOGS)/floorplan_top.log '$(OWN_FLOORPLAN_TOP)'; \
+	$(OWN_CHECK) --summary
