@@ -83,6 +83,79 @@ def cell_models(platform, build, netlists):
     return [models, wrappers, CLOCK_GATE_MODEL]
 
 
+OUTPUT_PINS = {"QN", "Q", "Y", "GCLK", "H", "L", "CON", "SN"}
+
+
+def scan_cone(netlist, module, path):
+    """The part of a block's netlist that its scan outputs see in shift mode.
+
+    Scan flops keep SI, SE and CLK, clock gates CLK and SE, every other
+    cell all its inputs. D and the gate enables are tied low, since scan_en
+    holds them off, so the block's logic drops out of the build.
+    """
+    text = open(netlist).read()
+    match = re.search(r"^(module %s\s*\(.*?\);)(.*?)^endmodule" % re.escape(module), text, re.M | re.S)
+    if not match:
+        fail("module %s is not in %s" % (module, netlist))
+    declarations = []
+    instances = []
+    for statement in match.group(2).split(";"):
+        body = statement.strip()
+        if not body:
+            continue
+        if re.match(r"(input|output|wire|inout)\b", body):
+            declarations.append(body)
+            continue
+        if body.startswith("assign"):
+            fail("unexpected assign in %s: %s" % (netlist, body[:80]))
+        instance = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", body, re.S)
+        if not instance:
+            fail("unreadable statement in %s: %s" % (netlist, body[:80]))
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", instance.group(3), re.S)}
+        instances.append((instance.group(1), instance.group(2), pins))
+
+    drivers = {}
+    for number, (cell, name, pins) in enumerate(instances):
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS and net:
+                drivers[net] = number
+    kept = set()
+    pending = [net for net in drivers if net.startswith("scan_out[")]
+    if not pending:
+        fail("no scan output is driven in " + netlist)
+    while pending:
+        net = pending.pop()
+        number = drivers.get(net)
+        if number is None or number in kept:
+            continue
+        kept.add(number)
+        cell, name, pins = instances[number]
+        if cell.startswith("SDF"):
+            followed = ("SI", "SE", "CLK")
+        elif cell.startswith("ICG"):
+            followed = ("CLK", "SE")
+        else:
+            followed = [pin for pin in pins if pin not in OUTPUT_PINS]
+        pending.extend(pins[pin] for pin in followed if pins.get(pin))
+
+    with open(path, "w") as out:
+        out.write(match.group(1) + "\n")
+        for declaration in declarations:
+            out.write(" %s;\n" % declaration)
+        for number in sorted(kept):
+            cell, name, pins = instances[number]
+            connections = []
+            for pin, net in pins.items():
+                if (cell.startswith("SDF") and pin == "D") or (cell.startswith("ICG") and pin == "ENA"):
+                    net = "1'b0"
+                connections.append(".%s(%s)" % (pin, net))
+            out.write(" %s %s (%s);\n" % (cell, name + " " if name.startswith("\\") else name, ", ".join(connections)))
+        out.write("endmodule\n")
+    flops = sum(instances[number][0].startswith("SDF") for number in kept)
+    print("scan cone of %s: %d of %d cells, %d scan flops" % (module, len(kept), len(instances), flops))
+    return path
+
+
 def bench(top, ports, clocks, chains, path):
     connections = []
     for name, (direction, width) in sorted(ports.items()):
@@ -191,6 +264,8 @@ def main():
     parser.add_argument("--inner-chains", help="a tile's stitching record, for chains through tiles")
     parser.add_argument("--tiles-per-chain", type=int, default=0)
     parser.add_argument("--through", type=int, default=0, help="chains 0..N-1 run through tiles")
+    parser.add_argument("--cone", action="append", default=[],
+                        help="a module of the later netlists to take as its scan cone alone")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=2)
@@ -208,6 +283,16 @@ def main():
         inner = sum(chain_lengths(args.inner_chains))
         for chain in range(args.through):
             lengths[chain] += args.tiles_per_chain * inner
+
+    # Blocks inside the top can go in as their scan cones, which keeps the
+    # build small while their chains stay as their own netlists have them.
+    netlists = [args.netlist[0]]
+    for netlist in args.netlist[1:]:
+        cones = [module for module in args.cone if re.search(r"^module %s\b" % module, open(netlist).read(), re.M)]
+        if cones:
+            netlist = scan_cone(netlist, cones[0], os.path.join(args.build, cones[0] + "_scan_cone.v"))
+        netlists.append(netlist)
+    args.netlist = netlists
 
     ports = module_ports(args.netlist[0], args.top)
     models = cell_models(platform, args.build, args.netlist)
