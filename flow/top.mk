@@ -99,3 +99,46 @@ pictures: top-place
 	  LEFS="$(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
 	  openroad -gui -exit flow/top/picture.tcl > $(TOP_LOGS)/picture_top.log 2>&1
 	@ls -l build/pictures/tile_placed.png build/pictures/top_placed.png
+
+# Back end: clock trees, routing, fill and the merged GDS
+# The tile's routed views stand in for its placed ones before the top is
+# built, since editing this file makes tile-views write placed views again.
+TOP_BACK_COMMON := flow/top/corners.tcl flow/tile/corners.tcl flow/common/stage.tcl flow/top/settings.tcl \
+                   $(TOP_LAYOUT_SETTINGS) $(TILE_VIEWS)
+TOP_BACK_ENV := $(TOP_LAYOUT_ENV) LAYOUT_SETTINGS=$(TOP_LAYOUT_SETTINGS)
+TOP_CTS_IN := $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_BACK_COMMON) flow/top/cts.tcl $(TOP_MAKE)
+TOP_ROUTE_IN := $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_BACK_COMMON) flow/top/route.tcl flow/top/finish.tcl $(TOP_MAKE)
+TOP_GDS_LEFS := $(TILE_GDS_LEFS) $(TILE_LEF) $(SRAM_LEF)
+TOP_GDS_IN := $(TOP_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds $(TILE_LEF) flow/top/gds.py $(TOP_MAKE)
+
+.PHONY: top-cts top-route top-gds
+
+top-cts: tile-final-views top-place
+	@if $(call unchanged,$(TOP_BUILD)/4_cts.sha256,$(TOP_CTS_IN)); then echo "top-cts: inputs unchanged"; else \
+	  rm -f $(TOP_BUILD)/4_cts.sha256 && \
+	  $(TOP_BACK_ENV) CTS_OPTIONS="$(CTS_OPTIONS)" $(LAYOUT) flow/top/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1 && \
+	  $(CHECK_LAYOUT_LOG) $(TOP_LOGS)/4_cts.log && \
+	  grep -h "^4_\|^SRAM clock\|^Design area" $(TOP_LOGS)/4_cts.log && \
+	  $(call seal,$(TOP_BUILD)/4_cts.sha256,$(TOP_CTS_IN)); fi
+
+top-route: top-cts
+	@if $(call unchanged,$(TOP_BUILD)/6_final.sha256,$(TOP_ROUTE_IN)); then echo "top-route: inputs unchanged"; else \
+	  rm -f $(TOP_BUILD)/6_final.sha256 && \
+	  $(TOP_BACK_ENV) $(LAYOUT) flow/top/route.tcl > $(TOP_LOGS)/5_route.log 2>&1 && \
+	  $(CHECK_LAYOUT_LOG) $(TOP_LOGS)/5_route.log && \
+	  $(TOP_BACK_ENV) $(LAYOUT) flow/top/finish.tcl > $(TOP_LOGS)/6_final.log 2>&1 && \
+	  $(CHECK_LAYOUT_LOG) $(TOP_LOGS)/6_final.log && \
+	  grep -h "^5_\|^antenna\|^detailed route\|^6_\|^router\|^Design area" $(TOP_LOGS)/5_route.log $(TOP_LOGS)/6_final.log && \
+	  $(call seal,$(TOP_BUILD)/6_final.sha256,$(TOP_ROUTE_IN)); fi
+
+# The tiles come in from their own GDS and the cells from the kit's. The
+# SRAM has no GDS in the kit and keeps its LEF abstract as a black box.
+top-gds: top-route tile-gds
+	@if $(call unchanged,$(TOP_BUILD)/6_final_gds.sha256,$(TOP_GDS_IN)); then echo "top-gds: inputs unchanged"; else \
+	  rm -f $(TOP_BUILD)/6_final_gds.sha256 $(TOP_BUILD)/6_final.gds && \
+	  klayout -zz -rd in_def=$(TOP_BUILD)/6_final.def -rd lyt=$(TILE_PLATFORM)/KLayout/asap7.lyt \
+	    -rd lefs="$(TOP_GDS_LEFS)" -rd gds="$(TILE_CELL_GDS) $(TILE_BUILD)/6_final.gds" \
+	    -rd black_boxes=fakeram7_64x256 -rd top=$(TOP) -rd out=$(TOP_BUILD)/6_final.gds \
+	    -r flow/top/gds.py > $(TOP_LOGS)/6_gds.log 2>&1 && \
+	  grep -h "^wrote\|^black box" $(TOP_LOGS)/6_gds.log && test -s $(TOP_BUILD)/6_final.gds && \
+	  $(call seal,$(TOP_BUILD)/6_final_gds.sha256,$(TOP_GDS_IN)); fi
