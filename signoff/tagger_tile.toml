@@ -28,3 +28,8 @@ input_ns = [0.03, 0.35]
 output_ns = [-0.02, 0.3]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["c_bus[34]", "c_bus[35]", "c_bus[36]"]
+reason = "the pair unit uses the pT and angles of each broadcast constituent, never its particle ID, which only the own constituent's embedding reads"
