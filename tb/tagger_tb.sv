@@ -12,6 +12,8 @@ module tagger_tb;
   localparam int MAX_JETS = 1024;
   localparam int SET_MAIN = 0;
   localparam int SET_EDGE = 1;
+  localparam int SET_FLAT = 2;
+  localparam int SETS = 3;
   localparam int SRAM_ROWS = 64;
   localparam int SCRATCH_ROW = 63;
   localparam int CFG_TIMEOUT = 400;
@@ -80,13 +82,17 @@ module tagger_tb;
   int latency;
 
   // vectors
-  logic [595:0] jet_vec [2][MAX_JETS];
-  logic [35:0] score_vec [2][MAX_JETS];
-  logic [259:0] image_vec [2][SRAM_ROWS];
+  logic [595:0] jet_vec [SETS][MAX_JETS];
+  logic [35:0] score_vec [SETS][MAX_JETS];
+  logic [259:0] image_vec [SETS][SRAM_ROWS];
   logic [595:0] jet_file [MAX_JETS];
   logic [35:0] score_file [MAX_JETS];
   logic [259:0] image_file [SRAM_ROWS];
-  int set_size [2];
+  int set_size [SETS];
+
+  // SRAM rows known to hold what the last image load wrote
+  logic [255:0] sram_row [SRAM_ROWS];
+  bit sram_known [SRAM_ROWS];
 
   // errors
   int errors = 0;
@@ -474,14 +480,20 @@ module tagger_tb;
   end
 
   // register port master
-  task automatic pulse_cfg_reset(int cycles);
+  // With hold_request the request stays up through the reset and falls as
+  // the reset ends, so only the reset can have cleared cfg_ack.
+  task automatic pulse_cfg_reset(int cycles, bit hold_request);
     cfg_rst_n <= 1'b0;
-    cfg_req <= 1'b0;
+    if (!hold_request)
+      cfg_req <= 1'b0;
     repeat (cycles)
       @(negedge cfg_clk);
     if (cfg_ack !== 1'b0)
       fail("cfg_ack still set at the end of cfg_rst_n");
+    if (cfg_rdata !== 32'd0)
+      fail($sformatf("cfg_rdata %h at the end of cfg_rst_n", cfg_rdata));
     cfg_rst_n <= 1'b1;
+    cfg_req <= 1'b0;
   endtask
 
   // A transfer starts at the next cfg_clk falling edge, or at once when the
@@ -502,11 +514,13 @@ module tagger_tb;
     cfg_wdata <= data;
     cfg_req <= 1'b1;
     cfg_request_time = $realtime;
+    if (write && address[15:9] == ADDR_WMEM[15:9] && address[2:0] == 3'd7)
+      sram_known[address[8:3]] = 1'b0;
     count = 0;
 
     while (!acked) begin
       if (count == reset_at) begin
-        pulse_cfg_reset(4);
+        pulse_cfg_reset(4, 1'b0);
         return;
       end
       @(negedge cfg_clk);
@@ -524,7 +538,7 @@ module tagger_tb;
 
     forever begin
       if (count == reset_at) begin
-        pulse_cfg_reset(4);
+        pulse_cfg_reset(4, 1'b0);
         return;
       end
       @(negedge cfg_clk);
@@ -540,7 +554,7 @@ module tagger_tb;
     if (reset_at >= count) begin
       repeat (reset_at - count)
         @(negedge cfg_clk);
-      pulse_cfg_reset(4);
+      pulse_cfg_reset(4, 1'b0);
     end
   endtask
 
@@ -645,6 +659,7 @@ module tagger_tb;
     int writes;
     int start;
     int check_row;
+    int skipped;
     logic [31:0] data;
 
     rows = interval;
@@ -656,13 +671,21 @@ module tagger_tb;
 
     // Words equal to the staged ones are not sent again, and each next row
     // is the one that shares most words with the staged row. The first row
-    // is written whole because the staging register is not reset.
-    for (int r = 0; r < rows; r++)
-      done[r] = 1'b0;
+    // is written whole because the staging register is not reset. Rows
+    // that an earlier load left with the same contents are skipped.
+    skipped = 0;
+    for (int r = 0; r < rows; r++) begin
+      done[r] = sram_known[r] && sram_row[r] == image_vec[set][r][255:0];
+      if (done[r])
+        skipped++;
+    end
     current = 0;
+    while (current < rows - 1 && done[current])
+      current++;
     writes = 0;
     start = clk_edge;
-    for (int n = 0; n < rows; n++) begin
+    check_row = 0;
+    for (int n = 0; n < rows - skipped; n++) begin
       row = image_vec[set][current][255:0];
       for (int w = 0; w < 8; w++)
         if (n == 0 || w == 7 || staged[32 * w +: 32] != row[32 * w +: 32]) begin
@@ -670,7 +693,10 @@ module tagger_tb;
           writes++;
         end
       staged = row;
+      sram_row[current] = row;
+      sram_known[current] = 1'b1;
       done[current] = 1'b1;
+      check_row = current;
 
       best_shared = -1;
       for (int r = 0; r < rows; r++) begin
@@ -687,9 +713,12 @@ module tagger_tb;
       end
     end
 
-    $display("weight load: %0d rows, %0d writes, %0d clk cycles", rows, writes, clk_edge - start);
+    $display("weight load: %0d rows, %0d kept, %0d writes, %0d clk cycles", rows, skipped, writes,
+             clk_edge - start);
 
-    check_row = (seed * 7 + 3) % rows;
+    // read back one row, the last one written when rows were kept
+    if (skipped == 0)
+      check_row = (seed * 7 + 3) % rows;
     for (int w = 0; w < 8; w++) begin
       cfg_read(wmem_address(check_row, w), data);
       if (data !== image_vec[set][check_row][32 * w +: 32])
@@ -768,6 +797,18 @@ module tagger_tb;
     if (results_seen != 2 * interval + 3)
       fail($sformatf("%0d jets gave %0d results", 2 * interval + 3, results_seen));
     check_status("after the offsets");
+
+    // the flat set, whose image differs from the main one in its constant row
+    ctrl_write(32'h0, 1'b0);
+    load_image(SET_FLAT);
+    ctrl_write(32'h1, 1'b0);
+    send_stream(SET_FLAT, 0, set_size[SET_FLAT], interval);
+    drive_idle(1);
+    drain();
+    if (results_seen != 2 * interval + 3 + set_size[SET_FLAT])
+      fail($sformatf("%0d jets of the flat set gave %0d results", set_size[SET_FLAT],
+                     results_seen - 2 * interval - 3));
+    check_status("after the flat set");
   endtask
 
   // run: spacing below I
@@ -1224,6 +1265,7 @@ module tagger_tb;
     logic [31:0] again;
     bit acked;
     bit done;
+    bit held_acked;
     int length;
     int ack_cycles;
     int jets;
@@ -1264,6 +1306,27 @@ module tagger_tb;
     for (int w = 0; w < 7; w++)
       expect_read(wmem_address(SCRATCH_ROW, w), 32'hffffffff, 32'h5a5a0000 + w, "staged words after cfg_rst_n");
 
+    // Reset while a read request is held, before, at and after cfg_ack
+    // rises. A held request keeps cfg_ack up in the handshake, so cfg_ack
+    // at 0 by the end of the reset shows that the reset reached the port.
+    held_acked = 1'b0;
+    for (int k = 1; k <= ack_cycles + 2; k++) begin
+      @(negedge cfg_clk);
+      cfg_we <= 1'b0;
+      cfg_addr <= ADDR_CAP;
+      cfg_req <= 1'b1;
+      repeat (k)
+        @(negedge cfg_clk);
+      if (cfg_ack === 1'b1)
+        held_acked = 1'b1;
+      pulse_cfg_reset(4, 1'b1);
+      cfg_read(ADDR_CAP, data);
+      if (data !== cap)
+        fail($sformatf("reset under a request held %0d cycles: CAP then reads %h", k, data));
+    end
+    if (!held_acked)
+      fail("bench: no reset came while cfg_ack was high");
+
     // reset in every cycle of a read, with jets streaming
     ctrl_write(32'h1, 1'b0);
     jets = (length + 1) * (3 * length + 14) * int'(CFG_PERIOD / period_ns) / interval + 4;
@@ -1302,7 +1365,7 @@ module tagger_tb;
           @(negedge cfg_clk);
         while (result_due_within(12));
         rst_n <= 1'b0;
-        pulse_cfg_reset(4);
+        pulse_cfg_reset(4, 1'b0);
         rst_n <= 1'b1;
         cfg_transfer(1'b0, ADDR_CTRL, '0, data, acked, -1, 1'b1);
         if (data[0] !== 1'b0)
@@ -1464,6 +1527,8 @@ module tagger_tb;
     overrun_flag = 1'b0;
     protocol_flag = 1'b0;
     refused_flag = 1'b0;
+    foreach (sram_known[r])
+      sram_known[r] = 1'b0;
     jets_started = 0;
     overrun_events = 0;
     protocol_events = 0;
@@ -1509,6 +1574,7 @@ module tagger_tb;
 
     read_set(SET_MAIN, "main");
     read_set(SET_EDGE, "edge");
+    read_set(SET_FLAT, "flat");
     initial_reset();
     read_capability();
     watchdog_limit = (test_name == "saturate") ? 1200000 : 40000 + 600 * interval;
