@@ -63,6 +63,17 @@ clocks are still ideal. Records of the runs follow the table.
      - not run
      -
      - 35,357 (synthesis, top's own)
+   * - tile-first-route
+     - tile
+     - 6cb42d6
+     - routed, GDS, sign-off
+     - +44.3
+     - 0
+     - +7.9 (FF)
+     - 2 tracks
+     - 0
+     - 7,912 (cells)
+     - 52,495 (routed)
 
 .. toctree::
 
@@ -70,3 +81,4 @@ clocks are still ideal. Records of the runs follow the table.
    tile-trial
    bench-frontend
    top-trial
+   tile-first-route
