@@ -313,7 +313,7 @@ def main():
     stamp = os.path.join(args.build, "build.sha256")
     binary = os.path.join(objects, "scan_shift")
     if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
-        print("scan shift: build unchanged")
+        print("build unchanged, reused")
     else:
         if os.path.exists(stamp):
             os.remove(stamp)
