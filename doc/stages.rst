@@ -45,10 +45,17 @@ holds. Cycle numbers count from the issue cycle ``n`` of the operation.
      - coordinate distances, dR^2 and pT product, m^2 partial products,
        m^2 final add and ln dR^2, leading-one normalization, ln m^2, the
        two bias products and their final add with saturation
-   * - ``sm1_`` to ``sm4_``, ``aw1_``
+   * - ``sm0_``
+     - ``tile_softmax``
+     - the last score written, one cycle behind the write, for the running
+       maximum
+   * - ``sm1_`` to ``sm4_``
      - ``tile_softmax``
      - distances from the maximum, exp and partial sums, the sum, the
-       reciprocal, and the weight product
+       reciprocal
+   * - ``aw1_`` to ``aw2_``
+     - ``tile_softmax``
+     - the weight product, and the weight after its shift and clamp
    * - ``st_``
      - ``tile_state``, ``tile_pair``, ``tile_softmax``
      - stores: features, queries, value sums, pair biases, score rows,

@@ -60,79 +60,79 @@ module tile_softmax
   endfunction
 
   // Score rows
-  logic signed [19:0] row_score [2][16];
-  logic [15:0]        row_pad [2];
+  logic signed [19:0] st_row_score [2][16];
+  logic [15:0]        st_row_pad [2];
 
   // The padding bits are read with each score, so the row needs no bank of its own
   assign pad_bank = sc_pbank;
 
   always_ff @(posedge clk) begin
     if (sc_we) begin
-      row_score[sc_row][sc_idx] <= sc_val;
+      st_row_score[sc_row][sc_idx] <= sc_val;
       if (sc_idx == 4'd0) begin
-        row_pad[sc_row] <= pad_bits;
+        st_row_pad[sc_row] <= pad_bits;
       end
     end
   end
 
   // Last score written
-  logic               last_valid;
-  logic               last_row;
-  logic               last_first;
-  logic               last_pad;
-  logic signed [19:0] last_score;
+  logic               sm0_last_valid;
+  logic               sm0_last_row;
+  logic               sm0_last_first;
+  logic               sm0_last_pad;
+  logic signed [19:0] sm0_last_score;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_valid <= 1'b0;
+      sm0_last_valid <= 1'b0;
     end else begin
-      last_valid <= sc_we;
+      sm0_last_valid <= sc_we;
     end
   end
 
   always_ff @(posedge clk) begin
-    last_row <= sc_row;
-    last_first <= sc_idx == 4'd0;
-    last_pad <= pad_bits[sc_idx];
-    last_score <= sc_val;
+    sm0_last_row <= sc_row;
+    sm0_last_first <= sc_idx == 4'd0;
+    sm0_last_pad <= pad_bits[sc_idx];
+    sm0_last_score <= sc_val;
   end
 
   // Running maximum over non-padding keys
-  logic signed [19:0] row_max [2];
-  logic [1:0]         row_live;
+  logic signed [19:0] st_row_max [2];
+  logic [1:0]         st_row_live;
   logic               last_above;
 
-  assign last_above = last_score > row_max[last_row];
+  assign last_above = sm0_last_score > st_row_max[sm0_last_row];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_live <= 2'b00;
-    end else if (last_valid) begin
-      if (last_first) begin
-        row_live[last_row] <= ~last_pad;
-      end else if (!last_pad) begin
-        row_live[last_row] <= 1'b1;
+      st_row_live <= 2'b00;
+    end else if (sm0_last_valid) begin
+      if (sm0_last_first) begin
+        st_row_live[sm0_last_row] <= ~sm0_last_pad;
+      end else if (!sm0_last_pad) begin
+        st_row_live[sm0_last_row] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (last_valid && (last_first || (!last_pad && (!row_live[last_row] || last_above)))) begin
-      row_max[last_row] <= last_score;
+    if (sm0_last_valid && (sm0_last_first || (!sm0_last_pad && (!st_row_live[sm0_last_row] || last_above)))) begin
+      st_row_max[sm0_last_row] <= sm0_last_score;
     end
   end
 
   // Stage 1: gap M - s_j for every key. The last score of the row may still
-  // sit in last_score, one cycle ahead of row_max, so it competes here.
+  // sit in sm0_last_score, one cycle ahead of st_row_max, so it competes here.
   logic               smx_pending;
   logic               smx_keep_max;
   logic               smx_use_last;
   logic signed [19:0] smx_max;
 
-  assign smx_pending = last_valid && last_row == smx_row;
-  assign smx_keep_max = row_live[smx_row] && !(smx_pending && last_first);
-  assign smx_use_last = smx_pending && !last_pad && (!smx_keep_max || last_above);
-  assign smx_max = smx_use_last ? last_score : row_max[smx_row];
+  assign smx_pending = sm0_last_valid && sm0_last_row == smx_row;
+  assign smx_keep_max = st_row_live[smx_row] && !(smx_pending && sm0_last_first);
+  assign smx_use_last = smx_pending && !sm0_last_pad && (!smx_keep_max || last_above);
+  assign smx_max = smx_use_last ? sm0_last_score : st_row_max[smx_row];
 
   logic        sm1_valid;
   logic        sm1_row;
@@ -144,9 +144,9 @@ module tile_softmax
     if (smx) begin
       sm1_row <= smx_row;
       sm1_shift <= smx_row ? shift_sm2 : shift_sm1;
-      sm1_live <= ~row_pad[smx_row];
+      sm1_live <= ~st_row_pad[smx_row];
       for (int j = 0; j < 16; j++) begin
-        sm1_gap[j] <= smx_max - row_score[smx_row][j];
+        sm1_gap[j] <= smx_max - st_row_score[smx_row][j];
       end
     end
   end
@@ -331,13 +331,16 @@ module tile_softmax
 
   // Weight: shift by p + 6 and clamp to 255
   logic [16:0] weight_shifted;
+  logic [7:0]  aw2_weight;
 
   assign weight_shifted = 17'((aw1_sum + aw1_carry) >> 6) >> aw1_msb;
 
   always_ff @(posedge clk) begin
     if (aw1_valid) begin
-      weight <= |weight_shifted[16:8] ? 8'd255 : weight_shifted[7:0];
+      aw2_weight <= |weight_shifted[16:8] ? 8'd255 : weight_shifted[7:0];
     end
   end
+
+  assign weight = aw2_weight;
 
 endmodule
