@@ -17,36 +17,27 @@ The specification is in doc/ (start at the Jet tagger specification page,
 
 ## Targets and measured results
 
-Figures at placement have ideal clocks. Nothing is routed yet, so this
-design is **not signed off**.
+The tile has been routed to GDS and run through the full sign-off once;
+the top has a first route. Neither level is **signed off** yet.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Latency, last beat to tag | at most 280 cycles, equal for every jet | 271 on every jet (spread 0) | bench `workload` and `offsets`, 3695e33 |
-| Interval at 24 lanes | one jet every 50 cycles | 50 (all jets accepted at spacing 50) | bench `workload`, 3695e33 |
+| Latency, last beat to tag | at most 280 cycles, equal for every jet | 271 on every jet (spread 0) | bench `workload` and `offsets`, dbde509 |
+| Interval at 24 lanes | one jet every 50 cycles | 50 (all jets accepted at spacing 50) | bench `workload`, dbde509 |
 | Lanes | 16 to 28 | 24 (16 misses the latency bound: 324) | runs/schedule-lanes, cdcfd04 |
-| Tile cells | 26,000 planned, ceiling 52,000 | 46,544 after synthesis | runs/tile-trial, cddb288 |
-| Top's own cells | 16,000 planned, ceiling 32,000 | 35,357 after synthesis | top trial placement, 6232357 |
-| Core clock, tile | 1.0 GHz at SS, 5% OCV | WNS +10.2 ps at placement | runs/tile-trial, cddb288 |
-| Core clock, top | 1.0 GHz at SS, 5% OCV | WNS -10.6 ps at placement | top trial placement, 6232357 |
-| SLVT share, tile | at most 25% | 7.6% at placement | runs/tile-trial, cddb288 |
-| Tile outline | 2:1 at 58% | 81.432 x 162.864 um, 58.0% | runs/tile-trial, cddb288 |
-| Top outline | 2:1, channels at most 12 um | 788.4 x 394.2 um, channels 5.994 um | top trial placement, 6232357 |
-| Clock tree, routing, IR drop, DRC, LVS, hold | sign-off | not run yet | |
-
-## What is closed and what is open
-
-Closed: the specification and review table, the bit-exact reference model
-with its seeded cases, the frame schedule with its collision proof, the
-full RTL at 24 lanes, the self-checking testbench (all runs pass in
-Verilator), both levels placed on their floorplans within 50 ps of the
-period, the tile's equivalence with the RTL at synthesis and placement,
-and the early sign-off of both levels' constraints.
-
-Open: clock trees, routing, GDS and the full sign-off runs of both levels;
-coverage and mutants; the cell counts, which are well over the plan's
-estimates (see runs/tile-trial). Every open sign-off item stands in
-signoff/pending or tb/pending with its figure.
+| Tile cells | 26,000 planned, ceiling 52,000 | 46,544 after synthesis, 52,495 routed | runs/tile-trial, runs/tile-first-route |
+| Top's own cells | 16,000 planned, ceiling 32,000 | 35,357 after synthesis | runs/top-trial, 6232357 |
+| Tile setup at SS, 5% OCV | 1.0 GHz | +44.3 ps (sign-off, routed) | runs/tile-first-route, 6cb42d6 |
+| Tile hold at SS and FF | 0 or more | +10.0 ps SS, +7.9 ps FF (sign-off) | runs/tile-first-route, 6cb42d6 |
+| Top setup and hold | 1.0 GHz, hold at SS and FF | +35.7 ps setup, +4.2 ps hold, extracted, own report (no sign-off run yet) | runs/top-first-route |
+| Tile clock | skew and clock-pin slew (60 ps at TT) | 18.7 ps skew, 33.5 ps slew, 209 ps insertion at SS | runs/tile-first-route |
+| Tile static IR drop | at most 1% | 0.24% at 13.2 mW | runs/tile-first-route |
+| SLVT share | at most 25% | tile 5.1%, top 0% | `make signoff-own` on the routed tile |
+| Tile outline | 2:1 at 58% | 81.432 x 162.864 um, 58.0% at floorplan | runs/tile-trial |
+| Top outline | 2:1, channels at most 12 um | 788.4 x 394.2 um, channels 5.994 um | runs/top-trial |
+| Tile DRC, LVS, equivalence | kit deck, no open or short | pass (sign-off) | runs/tile-first-route |
+| Mutants | 26 of 30, 14 of 20 control | top 26 of 30 and 14 of 20; tile pass | dbde509 |
+| Coverage | 90% lines and branches | tile 100% and 100% (sign-off); top not run | runs/tile-first-route |
 
 ## Using it
 
