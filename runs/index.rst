@@ -74,6 +74,17 @@ clocks are still ideal. Records of the runs follow the table.
      - 0
      - 7,912 (cells)
      - 52,495 (routed)
+   * - top-first-route
+     - top
+     - ac22826
+     - detailed route (trial floorplan)
+     - +35.7
+     - 0
+     - +4.2 (FF)
+     - 17 tracks
+     - 0
+     - 222,438 (tiles included)
+     - 58,157 (routed, top's own)
 
 .. toctree::
 
@@ -81,4 +92,5 @@ clocks are still ideal. Records of the runs follow the table.
    tile-trial
    bench-frontend
    top-trial
+   top-first-route
    tile-first-route
