@@ -152,8 +152,26 @@ placement, macros, grid, routing, slack, clocks and electrical) gave::
 
    PASS  grid         7 of 7 items passed, 979 s
    PASS  placement    4 of 4 items passed, 1002 s
+   PASS  macros       11 of 11 items passed, 2083 s
+   FAIL  electrical   1 of 13 items passed, 3134 s
+           fail slew/func/SS: 24 pins over; worst u_tile_5/clk 8.803 ns (at most 0.32)
+           fail capacitance/func/SS: 8 pins over; worst clkbuf_leaf_3_clk/Y 4968 fF (at most 368.6)
+   FAIL  slack        23 of 36 items passed, 3135 s
+           fail setup/func/SS: -2.807 ns (at least 0), u_tile_8/x_word[68] to u_exchange.xc_x_east[68]$_DFF_P_/D
+           fail hold/func/SS: -3.3401 ns (at least 0), u_exchange.xc_own_rep[209]$_DFF_P_/QN to u_tile_5/c_own[24]
+           fail pulse_width/func/SS: -4.0828 ns (at least 0), u_tile_6/clk
 
-The other checks of that run had not ended when this record was written.
+These failures do not judge the layout. At 02:17, while the run was
+going, ``build/tile/tagger_tile.lef`` and the three Liberty views were
+written again by ``tile-views`` from the tile's placement (its stamp no
+longer held once the make files had changed), and the sign-off's timing
+read those. The placed views have no tree in them
+(``max_clock_tree_path`` 0) and a clock pin of about 2.5 pF, so the
+leaves of the top's tree that drive two tiles each see 5 pF, their slew
+is 8.8 ns, and every path across the tiles' edge is off by nanoseconds.
+The routed views must be written again (``make tile-final-views``), and
+the timing checks run once more, before the top's slack can be read.
+Clocks and routing had not ended when this record was written.
 
 Not done
 --------
