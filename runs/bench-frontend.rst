@@ -31,6 +31,5 @@ Verilator. Two constructs differed:
 
 After both changes all ten runs pass on the front end's reading, and the
 mutant check ran to the end: 25 of 30 mutants caught over all modules
-(bar 26) and the control-logic bar met. The survivors are listed in
-tb/pending. The tile's netlists are proved equal to the changed RTL again by
+(bar 26) and the control-logic bar met. The survivors are listed in the testbench's README. The tile's netlists are proved equal to the changed RTL again by
 ``make tile-eqcheck`` in CI.
