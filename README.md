@@ -39,6 +39,27 @@ the top has a first route. Neither level is **signed off** yet.
 | Mutants | 26 of 30, 14 of 20 control | top 26 of 30 and 14 of 20; tile pass | dbde509 |
 | Coverage | 90% lines and branches | tile 100% and 100% (sign-off); top not run | runs/tile-first-route |
 
+## What is closed and what is open
+
+Closed: the specification and review table, the bit-exact reference model
+with its seeded cases, the frame schedule with its collision proof, the
+full RTL at 24 lanes, the self-checking testbench (all runs pass in
+Verilator and in the project's simulator, also on the RTL as synthesis
+reads it), both levels placed on their floorplans within 50 ps of the
+period, the tile's equivalence with the RTL, the early sign-off of both
+levels' constraints, and the mutant bars at both levels.
+
+Open: the tile's full sign-off ended with two failures outside the layout
+(three particle-ID bits of the broadcast constituent unread, now allowed
+with a reason, and no recorded figures yet), and the RTL has changed since
+(register names in the softmax), so it must run again. The top's
+committed floorplan does not route to the end (tile pins off the track
+grid; a trial floorplan on the grid routes clean), and the top has no full
+sign-off run, no flat timing with its tiles and no coverage run yet. RTL
+freeze is not declared. The cell counts are well over the plan's
+estimates (see runs/tile-trial and runs/top-trial). Every open item that a
+check fails on stands in signoff/pending with its figure.
+
 ## Using it
 
 Tools needed: `signoff` (the project's sign-off; only its SIGNOFF PASS
@@ -55,9 +76,11 @@ It runs the model's self-checks, regenerates the schedule outputs and
 compares them with the committed ones, runs the sign-off command's
 design and bench checks at both levels, takes the tile through placement
 with the floorplan and scan check, proves the tile's netlists equal to
-the RTL, and runs the early sign-off of the placed tile. `make help`
-lists the other targets (`top-place`, `top-check`, `top-early`,
-`pictures`, `cases`, `schedule-solve`).
+the RTL, runs the early sign-off of both placed levels, the top's
+floorplan and scan check, and the mutant checks of both levels. It takes
+about 45 minutes on 6 threads. `make help` lists the other targets (the
+tile's and the top's back-end stages, `signoff-own` for the project's own
+measurements, `pictures`, `cases`, `schedule-solve`).
 
 build/ holds every output and is never committed; link it to a folder of
 your own before a long run.
