@@ -61,7 +61,7 @@ def random_params(seed):
     return params
 
 
-# Helpers
+# Shared routines
 
 def test_rhu():
     assert rhu(-3, 1) == -1

@@ -606,7 +606,7 @@ def write_table(sched, path):
                  f"({100.0 * busy / (table.groups * interval):.0f}%).")
     lines.append("")
     marks = sched.marks
-    lines.append("Milestones: " + ", ".join(
+    lines.append("Key events: " + ", ".join(
         [f"cload {sched.cload}", f"cpass {sched.cpass}"] +
         [f"L{l} kgather {m['kgather']}, smx {m['smx']}, vgather {m['vgather']}, last O {m['last_o']}"
          for l, m in marks.items()] +

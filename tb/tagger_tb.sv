@@ -576,7 +576,7 @@ module tagger_tb;
       fail($sformatf("%s: address %h reads %h, expected %h under mask %h", what, address, data, value, mask));
   endtask
 
-  // register helpers that keep the model in step
+  // register routines that keep the model in step
   task automatic ctrl_write(logic [31:0] value, bit tentative);
     ctrl_window = 1'b1;
     window_tentative = tentative;
