@@ -564,7 +564,7 @@ def write_readme(sections, with_image):
         "   * - File",
         "     - Contents",
         "   * - ``params.json``",
-        "     - Every parameter under its name in ``doc/arithmetic.rst``",
+        "     - Every parameter under its name on the Arithmetic page",
         "   * - ``jets.hex``",
         "     - One jet a line, 148 hex digits. Constituent ``m`` is bits ``[37m +: 37]``,",
         "       so beat ``k`` is bits ``[148k +: 148]``",

@@ -1,6 +1,6 @@
 """Bit-exact reference model of the jet tagger network.
 
-Every step follows doc/arithmetic.rst with plain Python integers. The step
+Every step follows the Arithmetic page with plain Python integers. The step
 functions take an optional tally (a collections.Counter) that counts where
 each clamp bites, which the case generator uses to judge its test sets.
 """

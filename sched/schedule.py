@@ -14,7 +14,7 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
-# Pipeline depths (doc/microarchitecture.rst)
+# Pipeline depths (Microarchitecture page)
 PROJ_READY = 5          # projection result readable as an operand
 VSUM_READY = 6          # value sum readable after its last term
 SCORE_WRITTEN = 4       # score in the row, cycles after issue

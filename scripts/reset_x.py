@@ -9,7 +9,7 @@ import shlex
 import subprocess
 import sys
 
-# Minimum reset lengths (doc/interface.rst), and how long to watch after them
+# Minimum reset lengths (Interface, Resets), and how long to watch after them
 CORE_RESET_CYCLES = 16
 PORT_RESET_CYCLES = 4
 WATCH_CYCLES = 200
