@@ -76,7 +76,7 @@ tile-eqcheck: tile-place
 TILE_BACK_COMMON := flow/tile/corners.tcl flow/common/stage.tcl flow/tile/settings.tcl
 TILE_CTS_IN := $(TILE_BUILD)/3_place.odb $(TILE_SDC) $(TILE_BACK_COMMON) flow/tile/cts.tcl $(TILE_MAKE)
 TILE_ROUTE_IN := $(TILE_BUILD)/4_cts.odb $(TILE_SDC) $(TILE_BACK_COMMON) flow/tile/route.tcl flow/tile/finish.tcl $(TILE_MAKE)
-TILE_GDS_IN := $(TILE_BUILD)/6_final.def flow/tile/gds.py $(TILE_MAKE)
+TILE_GDS_IN := $(TILE_BUILD)/6_final.def flow/common/gds.py $(TILE_MAKE)
 TILE_FINAL_VIEWS := $(TILE_BUILD)/tagger_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/tagger_tile_$(corner).lib)
 TILE_FINAL_VIEWS_IN := $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_SDC) flow/tile/views.tcl $(TILE_MAKE) \
                        $(TILE_FINAL_VIEWS)
@@ -112,8 +112,8 @@ tile-gds: tile-route
 	@if $(call unchanged,$(TILE_BUILD)/6_final_gds.sha256,$(TILE_GDS_IN)); then echo "tile-gds: inputs unchanged"; else \
 	  rm -f $(TILE_BUILD)/6_final_gds.sha256 $(TILE_BUILD)/6_final.gds && \
 	  klayout -zz -rd in_def=$(TILE_BUILD)/6_final.def -rd lyt=$(TILE_PLATFORM)/KLayout/asap7.lyt \
-	    -rd lefs="$(TILE_GDS_LEFS)" -rd gds="$(TILE_CELL_GDS)" -rd top=$(TILE) -rd out=$(TILE_BUILD)/6_final.gds \
-	    -r flow/tile/gds.py > $(TILE_LOGS)/6_gds.log 2>&1 && \
+	    -rd lefs="$(TILE_GDS_LEFS)" -rd gds="$(TILE_CELL_GDS)" -rd black_boxes= -rd top=$(TILE) -rd out=$(TILE_BUILD)/6_final.gds \
+	    -r flow/common/gds.py > $(TILE_LOGS)/6_gds.log 2>&1 && \
 	  grep -h "^wrote" $(TILE_LOGS)/6_gds.log && test -s $(TILE_BUILD)/6_final.gds && \
 	  $(call seal,$(TILE_BUILD)/6_final_gds.sha256,$(TILE_GDS_IN)); fi
 

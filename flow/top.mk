@@ -109,7 +109,7 @@ TOP_BACK_ENV := $(TOP_LAYOUT_ENV) LAYOUT_SETTINGS=$(TOP_LAYOUT_SETTINGS)
 TOP_CTS_IN := $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_BACK_COMMON) flow/top/cts.tcl $(TOP_MAKE)
 TOP_ROUTE_IN := $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_BACK_COMMON) flow/top/route.tcl flow/top/finish.tcl $(TOP_MAKE)
 TOP_GDS_LEFS := $(TILE_GDS_LEFS) $(TILE_LEF) $(SRAM_LEF)
-TOP_GDS_IN := $(TOP_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds $(TILE_LEF) flow/top/gds.py $(TOP_MAKE)
+TOP_GDS_IN := $(TOP_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds $(TILE_LEF) flow/common/gds.py $(TOP_MAKE)
 
 .PHONY: top-cts top-route top-gds
 
@@ -139,6 +139,6 @@ top-gds: top-route tile-gds
 	  klayout -zz -rd in_def=$(TOP_BUILD)/6_final.def -rd lyt=$(TILE_PLATFORM)/KLayout/asap7.lyt \
 	    -rd lefs="$(TOP_GDS_LEFS)" -rd gds="$(TILE_CELL_GDS) $(TILE_BUILD)/6_final.gds" \
 	    -rd black_boxes=fakeram7_64x256 -rd top=$(TOP) -rd out=$(TOP_BUILD)/6_final.gds \
-	    -r flow/top/gds.py > $(TOP_LOGS)/6_gds.log 2>&1 && \
+	    -r flow/common/gds.py > $(TOP_LOGS)/6_gds.log 2>&1 && \
 	  grep -h "^wrote\|^black box" $(TOP_LOGS)/6_gds.log && test -s $(TOP_BUILD)/6_final.gds && \
 	  $(call seal,$(TOP_BUILD)/6_final_gds.sha256,$(TOP_GDS_IN)); fi

@@ -1,6 +1,7 @@
-# GDS of the routed top: the DEF read with the platform's layer map, the
-# cells from the kit's GDS and the tiles from their own, each kept as an
-# instance. Macros named in black_boxes keep their LEF abstract.
+# GDS of a routed block: the DEF read with the platform's layer map, the
+# cells from the kit's GDS and any hardened blocks from their own, each kept
+# as an instance. Macros named in black_boxes (may be empty) keep their LEF
+# abstract.
 # Run as: klayout -zz -rd in_def=D -rd lyt=T -rd lefs="L.." -rd gds="G.." -rd black_boxes="M.." -rd top=NAME -rd out=O -r gds.py
 
 import os
