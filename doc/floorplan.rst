@@ -42,32 +42,40 @@ and straps, that is 20 bits per um, so ``S = 60`` um.
 
    * - Quantity
      - Planned
-     - Built (after snapping to sites and rows)
+     - Built (after snapping to the track grid and rows)
    * - Tile ``w`` x ``h``
      - 60 x 120 um
      - 81.432 x 162.864 um
    * - Channel ``ch``
      - 6 um
-     - 5.994 um
+     - 6.048 um
    * - Spine ``S``
      - 40 um
      - 59.940 um
    * - Margin ``m``
      - 3 um
-     - 4.266 um
+     - 4.536 um
    * - Hub ``C``
      - 50 um
-     - 92.448 um
+     - 92.664 um
    * - Die
      - 572 x 286 um
-     - 788.400 x 394.200 um
+     - 789.480 x 394.740 um
 
-The margin was raised from 4.0 to 4.266 um because the tile is 603.2 rows
-tall: the raised margin puts every tile row on the top's row grid.
+Channel and margin are whole multiples of 0.108 um, the least common
+multiple of the site width (0.054 um) and the M3 track pitch (0.036 um),
+so that every tile's M3 pins stand on the top's M3 tracks; the tile width
+(81.432 um) is a multiple of it as well. The margin is the first such
+value from 4.0 um that also puts every tile row on the top's row grid
+(the tile is 603.2 rows tall): 4.536 um. With channel and margin rounded
+to sites only (5.994 and 4.266 um), half the tiles stood 18 nm off the M3
+tracks and detailed routing stopped at their pins.
 
 The SRAM (33.25 x 46.8 um) is placed unrotated in the hub's east part,
 just north of the spine, with its pins on its west edge facing the hub
-logic. Only the spine and the hub have rows; the channels and the tile
+logic. Its M4 pins stand on the top's tracks: its x is a multiple of
+0.432 um (site, M3 and M5 pitches) and its y of 2.16 um (row height and
+M4 pitch). Only the spine and the hub have rows; the channels and the tile
 rows' outer margins are blocked, so they carry no cells.
 
 Pins: ``cin_*`` on the west edge and ``tag_*`` on the east edge, centred

@@ -19,7 +19,7 @@ clock tree and routing.
 Placement in the chip
 ---------------------
 
-The block is 788.4 x 394.2 um. Data flows west to east: the constituent
+The block is 789.48 x 394.74 um. Data flows west to east: the constituent
 stream enters on the west edge, centred on the spine, and the tag stream
 leaves on the east edge, so the clustering block should sit west of the
 tagger and the trigger sorter east of it. The register port, both clocks

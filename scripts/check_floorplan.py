@@ -376,6 +376,14 @@ def check_top_macros(placed, cells, settings, problems):
             problems.append("macro %s is %s, not fixed" % (name, placed["placements"][name][3]))
         if x1 % site:
             problems.append("macro %s is off the site grid" % name)
+    track = round(float(settings["track_grid"]) * dbu)
+    for name in tiles:
+        if boxes[name][0] % track:
+            problems.append("tile %s is off the %s um track grid" % (name, settings["track_grid"]))
+    sram_x, sram_y = (round(float(step) * dbu) for step in settings["sram_grid"])
+    for name in srams:
+        if boxes[name][0] % sram_x or boxes[name][1] % sram_y:
+            problems.append("SRAM %s is off its %s um pin grid" % (name, " x ".join(settings["sram_grid"])))
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
             if overlap(boxes[first], boxes[second]):
@@ -624,8 +632,8 @@ def main_top(argv):
     args = parser.parse_args(argv)
 
     settings = read_settings(args.settings)
-    for key in ("site_width", "row_height", "max_channel", "tile_master", "sram_master",
-                "signal_layers", "clock_layers"):
+    for key in ("site_width", "track_grid", "sram_grid", "row_height", "max_channel", "tile_master",
+                "sram_master", "signal_layers", "clock_layers"):
         if key not in settings:
             raise SystemExit("settings lack %s" % key)
     sides = read_nested(args.settings, "pin_sides")

@@ -26,10 +26,12 @@ set h [$tile getHeight]
 if {$h != 2 * $w} { error "tile is [um $w] x [um $h] um, not twice as tall as wide" }
 set site_dbu [dbu $site_width]
 set row_dbu [dbu $row_height]
-set ch [expr {round([dbu $channel] / double($site_dbu)) * $site_dbu}]
+set grid_dbu [dbu $track_grid]
+if {$w % $grid_dbu} { error "tile width [um $w] um is off the [um $grid_dbu] um track grid" }
+set ch [expr {round([dbu $channel] / double($grid_dbu)) * $grid_dbu}]
 set S [expr {round([dbu $spine_height] / double($row_dbu)) * $row_dbu}]
 set m [expr {int(ceil([dbu $margin] / double($site_dbu))) * $site_dbu}]
-while {($m + $h) % $row_dbu} { incr m $site_dbu }
+while {($m + $h) % $row_dbu || $m % $grid_dbu} { incr m $site_dbu }
 set C [expr {2 * $S + 2 * $m - 6 * $ch}]
 set W [expr {2 * $m + 8 * $w + 6 * $ch + $C}]
 set H [expr {2 * $m + 2 * $h + $S}]
@@ -84,8 +86,9 @@ set srams [get_cells -hierarchical $sram_pattern]
 if {[llength $srams] != 1} { error "[llength $srams] instances match $sram_pattern" }
 set sram_name [get_full_name [lindex $srams 0]]
 set sram [$db findMaster $sram_master]
-set x [expr {($hub_right - [dbu $sram_east_gap] - [$sram getWidth]) / $site_dbu * $site_dbu}]
-set y [expr {int(ceil(($spine_high + [dbu $sram_spine_gap]) / double($row_dbu))) * $row_dbu}]
+lassign [lmap step $sram_grid {dbu $step}] sram_x_grid sram_y_grid
+set x [expr {($hub_right - [dbu $sram_east_gap] - [$sram getWidth]) / $sram_x_grid * $sram_x_grid}]
+set y [expr {int(ceil(($spine_high + [dbu $sram_spine_gap]) / double($sram_y_grid))) * $sram_y_grid}]
 if {$x - [dbu $macro_halo] < $hub_left} { error "the hub is too narrow for the SRAM" }
 place_macro -macro_name $sram_name -location [list [um $x] [um $y]] -orientation R0 -exact
 [$block findInst $sram_name] setPlacementStatus FIRM

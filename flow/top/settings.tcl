@@ -25,11 +25,18 @@
 # wide but 603.2 rows tall, so the margin is raised to the next value that
 # is a whole number of sites and puts m + h on a row boundary, and ch and S
 # are rounded to sites and rows.
+# The tiles' M3 pins must also fall on the top's M3 tracks (0.036 um
+# pitch), so channel and margin are whole multiples of track_grid, the
+# least common multiple of site and M3 pitch. With the tile width a
+# multiple of it too, every tile's x is then on the grid. Placed on the
+# site grid alone, half the tiles stood 18 nm off the tracks and detailed
+# routing stopped at their pins.
 set channel 6.0
 set spine_height 60.0
 set margin 4.0
 set site asap7sc7p5t
 set site_width 0.054
+set track_grid 0.108
 set row_height 0.27
 set aspect_ratio 0.5
 set max_channel 12.0
@@ -43,6 +50,10 @@ set sram_pattern *u_sram
 # pins on the west edge facing the hub logic.
 set sram_east_gap 1.08
 set sram_spine_gap 2.7
+# Its pins are M4 rectangles on the west edge: its y is a multiple of the
+# M4 pitch and the row height (2.16 um), its x of the site and the M3 and
+# M5 pitches (0.432 um), so that the pins stand on the top's tracks.
+set sram_grid {0.432 2.16}
 # Rows stop a halo short of every macro. The grid's halo is half of it,
 # so the top's M5 stripes still reach over the last rows beside a macro
 # while keeping clear of the tiles' pin edges.
