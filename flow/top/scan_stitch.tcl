@@ -58,9 +58,14 @@ for {set band 0} {$band < 8} {incr band} {
 
 # A chain must not end on a synchronizer's first stage, so those flops of
 # chain 8 go to its start.
-set port_chain [snake $port_flops]
-set first_stages [lsearch -all -inline -glob $port_chain *sync_meta_q*]
-set port_chain [concat $first_stages [lsearch -all -inline -not -glob $port_chain *sync_meta_q*]]
+# The chain holds database handles, so the test reads each flop's name.
+set first_stages {}
+set others {}
+foreach inst [snake $port_flops] {
+  if {[string match *sync_meta_q* [$inst getName]]} { lappend first_stages $inst } else { lappend others $inst }
+}
+if {![llength $first_stages]} { error "no synchronizer first stage among the cfg_clk flops" }
+set port_chain [concat $first_stages $others]
 dict set chains 8 $port_chain
 
 # Returns the net on an output pin, made if the pin has none
