@@ -65,3 +65,12 @@ output_ns = [0.0, 4.0]
 name = ["scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+
+# Feed points of the M8/M9 mesh, standing for the chip grid's bumps: one
+# source of each net on the M9 straps every 86.4 um in both directions, VDD
+# and VSS offset by half a pitch (Floorplan, Power grid). The two lines
+# are what the top's grid stage writes to build/top/feed_points.toml for
+# the committed floorplan, and the top-floorplan target compares them.
+[power]
+sources.VDD = [["M9", 32.400, 43.200], ["M9", 32.400, 129.600], ["M9", 32.400, 216.000], ["M9", 32.400, 302.400], ["M9", 32.400, 388.800], ["M9", 118.800, 43.200], ["M9", 118.800, 129.600], ["M9", 118.800, 216.000], ["M9", 118.800, 302.400], ["M9", 118.800, 388.800], ["M9", 205.200, 43.200], ["M9", 205.200, 129.600], ["M9", 205.200, 216.000], ["M9", 205.200, 302.400], ["M9", 205.200, 388.800], ["M9", 291.600, 43.200], ["M9", 291.600, 129.600], ["M9", 291.600, 216.000], ["M9", 291.600, 302.400], ["M9", 291.600, 388.800], ["M9", 378.000, 43.200], ["M9", 378.000, 129.600], ["M9", 378.000, 216.000], ["M9", 378.000, 302.400], ["M9", 378.000, 388.800], ["M9", 464.400, 43.200], ["M9", 464.400, 129.600], ["M9", 464.400, 216.000], ["M9", 464.400, 302.400], ["M9", 464.400, 388.800], ["M9", 550.800, 43.200], ["M9", 550.800, 129.600], ["M9", 550.800, 216.000], ["M9", 550.800, 302.400], ["M9", 550.800, 388.800], ["M9", 637.200, 43.200], ["M9", 637.200, 129.600], ["M9", 637.200, 216.000], ["M9", 637.200, 302.400], ["M9", 637.200, 388.800], ["M9", 723.600, 43.200], ["M9", 723.600, 129.600], ["M9", 723.600, 216.000], ["M9", 723.600, 302.400], ["M9", 723.600, 388.800]]
+sources.VSS = [["M9", 97.200, 86.400], ["M9", 97.200, 172.800], ["M9", 97.200, 259.200], ["M9", 97.200, 345.600], ["M9", 183.600, 86.400], ["M9", 183.600, 172.800], ["M9", 183.600, 259.200], ["M9", 183.600, 345.600], ["M9", 270.000, 86.400], ["M9", 270.000, 172.800], ["M9", 270.000, 259.200], ["M9", 270.000, 345.600], ["M9", 356.400, 86.400], ["M9", 356.400, 172.800], ["M9", 356.400, 259.200], ["M9", 356.400, 345.600], ["M9", 442.800, 86.400], ["M9", 442.800, 172.800], ["M9", 442.800, 259.200], ["M9", 442.800, 345.600], ["M9", 529.200, 86.400], ["M9", 529.200, 172.800], ["M9", 529.200, 259.200], ["M9", 529.200, 345.600], ["M9", 615.600, 86.400], ["M9", 615.600, 172.800], ["M9", 615.600, 259.200], ["M9", 615.600, 345.600], ["M9", 702.000, 86.400], ["M9", 702.000, 172.800], ["M9", 702.000, 259.200], ["M9", 702.000, 345.600], ["M9", 788.400, 86.400], ["M9", 788.400, 172.800], ["M9", 788.400, 259.200], ["M9", 788.400, 345.600]]
