@@ -68,6 +68,9 @@ top-floorplan: top-synth
 	  $(CHECK_LAYOUT_LOG) $(TOP_LOGS)/2_floorplan.log && \
 	  grep -h "^tile\|^die\|^SRAM\|^cells\|^placed\|^swapped\|fed at" $(TOP_LOGS)/2_floorplan.log && \
 	  $(call seal,$(TOP_BUILD)/2_floorplan.sha256,$(TOP_FLOORPLAN_IN)); fi
+	@grep "^sources\." signoff/tagger.toml | cmp - $(TOP_BUILD)/feed_points.toml && \
+	  echo "top-floorplan: the sign-off configuration's feed points are the grid's" || \
+	  { echo "top-floorplan: signoff/tagger.toml's sources differ from $(TOP_BUILD)/feed_points.toml"; exit 1; }
 
 top-place: top-floorplan
 	@if $(call unchanged,$(TOP_BUILD)/3_place.sha256,$(TOP_PLACE_IN)); then echo "top-place: inputs unchanged"; else \
@@ -99,6 +102,17 @@ pictures: top-place
 	  LEFS="$(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
 	  openroad -gui -exit flow/top/picture.tcl > $(TOP_LOGS)/picture_top.log 2>&1
 	@ls -l build/pictures/tile_placed.png build/pictures/top_placed.png
+
+# Pictures of the routed tile and top
+.PHONY: pictures-routed
+pictures-routed:
+	@mkdir -p build/pictures
+	QT_QPA_PLATFORM=offscreen VIEW=routing DEF=$(TILE_BUILD)/6_final.def IMAGE=build/pictures/tile_routed.png LEFS="$(CELL_LEFS)" \
+	  openroad -gui -exit flow/top/picture.tcl > $(TILE_LOGS)/picture_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen VIEW=routing DEF=$(TOP_BUILD)/6_final.def IMAGE=build/pictures/top_routed.png \
+	  LEFS="$(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
+	  openroad -gui -exit flow/top/picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1
+	@ls -l build/pictures/tile_routed.png build/pictures/top_routed.png
 
 # Back end: clock trees, routing, fill and the merged GDS
 # The tile's routed views stand in for its placed ones before the top is
