@@ -60,6 +60,17 @@ OWN_CLONES = $(OWN_TILE_ENV) DATABASE=$(TILE_BUILD)/3_2_timing.odb OUT=$(OWN_BUI
 OWN_TREE = $(OWN_TILE_ENV) $(OWN_TREE_SPEF) DATABASE=$(TILE_BUILD)/$(OWN_TREE_STAGE).odb \
   CTS_OPTIONS="$(CTS_OPTIONS)" CTS_SCRIPT=flow/tile/cts.tcl $(LAYOUT) scripts/clock_tree.tcl
 
+# Flat timing of the routed top with its 16 routed tiles: both netlists
+# linked, the tile's parasitics read at each tile's instance path, setup
+# at SS and hold at SS and FF, in both modes
+FLAT_BUILD := $(OWN_BUILD)/flat
+FLAT_NETLISTS = test -f $(TOP_BUILD)/6_final.odb -a -f $(TILE_BUILD)/6_final.odb && \
+  DATABASE=$(TILE_BUILD)/6_final.odb NETLIST_OUT=$(FLAT_BUILD)/tile.v $(LAYOUT) scripts/write_netlist.tcl && \
+  DATABASE=$(TOP_BUILD)/6_final.odb NETLIST_OUT=$(FLAT_BUILD)/top.v $(LAYOUT) scripts/write_netlist.tcl
+FLAT_ENV = TOP_NETLIST=$(FLAT_BUILD)/top.v TILE_NETLIST=$(FLAT_BUILD)/tile.v TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+  TILE_SPEF=$(TILE_BUILD)/6_final.spef TILE_PREFIX=u_tile_
+OWN_FLAT = $(FLAT_ENV) SDC_FILE=$$sdc OUT=$(FLAT_BUILD)/$${corner}_$${mode}.rpt $(LAYOUT) scripts/flat_timing.tcl
+
 # Floorplan checks of each level, on the layouts as they stand
 OWN_FLOORPLAN_TILE = $(MAKE) --no-print-directory -o tile-place tile-check
 OWN_FLOORPLAN_TOP = $(MAKE) --no-print-directory -o top-place top-check
@@ -81,8 +92,37 @@ signoff-own:
 	  CORNER=$$corner $(OWN_CHECK) --name "clock tree $$corner, tile" --figure '^clock tree' \
 	    --log $(OWN_LOGS)/clock_tree_$$corner.log '$(OWN_TREE)'; \
 	done; \
+	mkdir -p $(FLAT_BUILD) && rm -f $(FLAT_BUILD)/*.v; \
+	$(OWN_CHECK) --name "flat netlists" --figure '^wrote' --log $(OWN_LOGS)/flat_netlists.log '$(FLAT_NETLISTS)'; \
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(TOP_SDC); else sdc=$(TOP_SHIFT_SDC); fi; \
+	    corner=$$corner mode=$$mode sdc=$$sdc CORNER=$$corner MODE=$$mode $(OWN_CHECK) --name "flat timing $$corner $$mode" \
+	      --figure '^flat' --log $(OWN_LOGS)/flat_$${corner}_$${mode}.log '$(OWN_FLAT)'; \
+	  done; \
+	done; \
 	$(OWN_CHECK) --name "floorplan, tile" --figure '^(utilization|die|floorplan check)' \
 	  --log $(OWN_LOGS)/floorplan_tile.log '$(OWN_FLOORPLAN_TILE)'; \
 	$(OWN_CHECK) --name "floorplan, top" --figure '^(die|channels|FAIL|floorplan check)' \
 	  --log $(OWN_LOGS)/floorplan_top.log '$(OWN_FLOORPLAN_TOP)'; \
 	$(OWN_CHECK) --summary
+
+# Both levels from the checkout to GDS, the sign-off command on each level,
+# then the project's own measurements and the pictures. Each step runs
+# whatever the one before it gave, and the target fails if any step failed
+# or a verdict is not PASS. SIGNOFF_RECORD=--record writes the runs' figures
+# to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory tile-gds tile-final-views || status=1; \
+	signoff run signoff/tagger_tile.toml -j $(THREADS) $(SIGNOFF_RECORD) | tee build/signoff_tagger_tile.log; \
+	tail -1 build/signoff_tagger_tile.log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	signoff run signoff/tagger.toml -j $(THREADS) $(SIGNOFF_RECORD) | tee build/signoff_tagger.log; \
+	tail -1 build/signoff_tagger.log | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory pictures-routed || status=1; \
+	exit $$status
