@@ -29,11 +29,12 @@ cases:
 	$(PYTHON) model/gen_tables.py
 	$(PYTHON) model/gen_cases.py
 
+# From RTL freeze on, the benches' coverage runs with them.
 bench-top:
-	signoff run signoff/tagger.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_top
+	signoff run signoff/tagger.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci_top
 
 bench-tile:
-	signoff run signoff/tagger_tile.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_tile
+	signoff run signoff/tagger_tile.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci_tile
 
 mutants-top:
 	signoff run signoff/tagger.toml -j $(THREADS) --only mutants --out build/signoff/ci_mutants
@@ -41,6 +42,8 @@ mutants-top:
 mutants-tile:
 	signoff run signoff/tagger_tile.toml -j $(THREADS) --only mutants --out build/signoff/ci_mutants_tile
 
+# Two groups side by side: the flow with the top's mutants, and the model,
+# schedule, benches with coverage and the tile's mutants.
 ci:
-	@scripts/run_steps.sh model-check schedule-check bench-top bench-tile tile-check tile-eqcheck tile-early \
-	  top-check top-early mutants-top mutants-tile
+	@scripts/run_steps.sh tile-check tile-eqcheck tile-early top-check top-early mutants-top + \
+	  model-check schedule-check bench-top bench-tile mutants-tile
