@@ -9,7 +9,7 @@ OWN_CELL_LEFS := $(foreach vt,L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7s
 
 # Layouts: the routed one of each level once it exists, else the placed one
 OWN_TILE_STAGE := $(if $(wildcard $(TILE_BUILD)/6_final.odb),6_final,3_place)
-OWN_TOP_STAGE := $(if $(wildcard $(TOP_BUILD)/6_final.odb),6_final,3_place)
+OWN_TOP_STAGE := $(if $(wildcard $(TOP_BUILD)/7_eco.odb),7_eco,3_place)
 OWN_TILE_SPEF := $(if $(filter 6_final,$(OWN_TILE_STAGE)),SPEF=$(TILE_BUILD)/6_final.spef)
 OWN_TILE_NETLIST := $(OWN_BUILD)/tile_$(OWN_TILE_STAGE).v
 OWN_TOP_NETLIST := $(OWN_BUILD)/top_$(OWN_TOP_STAGE).v
@@ -64,10 +64,10 @@ OWN_TREE = $(OWN_TILE_ENV) $(OWN_TREE_SPEF) DATABASE=$(TILE_BUILD)/$(OWN_TREE_ST
 # linked, the tile's parasitics read at each tile's instance path, setup
 # at SS and hold at SS and FF, in both modes
 FLAT_BUILD := $(OWN_BUILD)/flat
-FLAT_NETLISTS = test -f $(TOP_BUILD)/6_final.odb -a -f $(TILE_BUILD)/6_final.odb && \
+FLAT_NETLISTS = test -f $(TOP_BUILD)/7_eco.odb -a -f $(TILE_BUILD)/6_final.odb && \
   DATABASE=$(TILE_BUILD)/6_final.odb NETLIST_OUT=$(FLAT_BUILD)/tile.v $(LAYOUT) scripts/write_netlist.tcl && \
-  DATABASE=$(TOP_BUILD)/6_final.odb NETLIST_OUT=$(FLAT_BUILD)/top.v $(LAYOUT) scripts/write_netlist.tcl
-FLAT_ENV = TOP_NETLIST=$(FLAT_BUILD)/top.v TILE_NETLIST=$(FLAT_BUILD)/tile.v TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+  DATABASE=$(TOP_BUILD)/7_eco.odb NETLIST_OUT=$(FLAT_BUILD)/top.v $(LAYOUT) scripts/write_netlist.tcl
+FLAT_ENV = TOP_NETLIST=$(FLAT_BUILD)/top.v TILE_NETLIST=$(FLAT_BUILD)/tile.v TOP_SPEF=$(TOP_BUILD)/7_eco.spef \
   TILE_SPEF=$(TILE_BUILD)/6_final.spef TILE_PREFIX=u_tile_
 OWN_FLAT = $(FLAT_ENV) SDC_FILE=$$sdc OUT=$(FLAT_BUILD)/$${corner}_$${mode}.rpt $(LAYOUT) scripts/flat_timing.tcl
 

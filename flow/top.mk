@@ -16,13 +16,13 @@ TOP_RTL := $(filter-out rtl/tile_%.sv rtl/tagger_tile.sv,$(shell python3 -c 'imp
 # Tile views
 TILE_LEF := $(TILE_BUILD)/tagger_tile.lef
 TILE_VIEWS := $(TILE_LEF) $(foreach corner,SS TT FF,$(TILE_BUILD)/tagger_tile_$(corner).lib)
-TILE_VIEWS_IN := $(TILE_BUILD)/3_place.odb $(TILE_SDC) flow/tile/views.tcl $(TILE_MAKE) flow/top.mk
+TILE_VIEWS_IN := $(TILE_BUILD)/3_place.odb $(TILE_SDC) flow/tile/views.tcl $(TILE_MAKE)
 
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 CELL_LEFS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-TOP_MAKE := Makefile tools/tools.mk flow/top.mk
+TOP_MAKE := tools/tools.mk flow/top.mk
 TOP_COMMON := flow/common/setup.tcl flow/common/stage.tcl flow/top/setup.tcl flow/top/settings.tcl $(TILE_VIEWS)
 TOP_LAYOUT_ENV := FLOW_DIR=flow BUILD_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_REPORTS) \
                   DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_BUILD)/1_synth.v \
@@ -48,7 +48,11 @@ tile-views: tile-place
 	  done && \
 	  $(call seal,$(TILE_BUILD)/views.sha256,$(TILE_VIEWS_IN)); fi
 
-top-synth: tile-views
+# The top is built against the routed tile's views. TOP_TILE_VIEWS=placed
+# builds its front end against the placed tile's instead, so that a check
+# of the top's floorplan and placement needs no routed tile (CI).
+TOP_TILE_VIEWS ?= final
+top-synth: $(if $(filter placed,$(TOP_TILE_VIEWS)),tile-views,tile-final-views)
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	@if $(call unchanged,$(TOP_BUILD)/1_synth.sha256,$(TOP_SYNTH_IN)); then echo "top-synth: inputs unchanged"; else \
 	  rm -f $(TOP_BUILD)/1_synth.sha256 && echo "top-synth: $(words $(TOP_RTL)) RTL files" && \
@@ -109,23 +113,25 @@ pictures-routed:
 	@mkdir -p build/pictures
 	QT_QPA_PLATFORM=offscreen VIEW=routing DEF=$(TILE_BUILD)/6_final.def IMAGE=build/pictures/tile_routed.png LEFS="$(CELL_LEFS)" \
 	  openroad -gui -exit flow/top/picture.tcl > $(TILE_LOGS)/picture_routed.log 2>&1
-	QT_QPA_PLATFORM=offscreen VIEW=routing DEF=$(TOP_BUILD)/6_final.def IMAGE=build/pictures/top_routed.png \
+	QT_QPA_PLATFORM=offscreen VIEW=routing DEF=$(TOP_BUILD)/7_eco.def IMAGE=build/pictures/top_routed.png \
 	  LEFS="$(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
 	  openroad -gui -exit flow/top/picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1
 	@ls -l build/pictures/tile_routed.png build/pictures/top_routed.png
 
 # Back end: clock trees, routing, fill and the merged GDS
-# The tile's routed views stand in for its placed ones before the top is
-# built, since editing this file makes tile-views write placed views again.
+# The tile's routed views stand in for its placed ones before the top's
+# clock tree is built; tile-views writes placed views again only when the
+# tile's placement changes.
 TOP_BACK_COMMON := flow/top/corners.tcl flow/tile/corners.tcl flow/common/stage.tcl flow/top/settings.tcl \
                    $(TOP_LAYOUT_SETTINGS) $(TILE_VIEWS)
 TOP_BACK_ENV := $(TOP_LAYOUT_ENV) LAYOUT_SETTINGS=$(TOP_LAYOUT_SETTINGS)
 TOP_CTS_IN := $(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_BACK_COMMON) flow/top/cts.tcl $(TOP_MAKE)
 TOP_ROUTE_IN := $(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_BACK_COMMON) flow/top/route.tcl flow/top/finish.tcl $(TOP_MAKE)
 TOP_GDS_LEFS := $(TILE_GDS_LEFS) $(TILE_LEF) $(SRAM_LEF)
-TOP_GDS_IN := $(TOP_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds $(TILE_LEF) flow/common/gds.py $(TOP_MAKE)
+TOP_ECO_IN := $(TOP_BUILD)/6_final.odb $(TOP_SDC) $(TOP_BACK_COMMON) flow/top/eco.tcl $(TOP_MAKE)
+TOP_GDS_IN := $(TOP_BUILD)/7_eco.def $(TILE_BUILD)/6_final.gds $(TILE_LEF) flow/common/gds.py $(TOP_MAKE)
 
-.PHONY: top-cts top-route top-gds
+.PHONY: top-cts top-route top-eco top-gds
 
 top-cts: tile-final-views top-place
 	@if $(call unchanged,$(TOP_BUILD)/4_cts.sha256,$(TOP_CTS_IN)); then echo "top-cts: inputs unchanged"; else \
@@ -145,14 +151,24 @@ top-route: top-cts
 	  grep -h "^5_\|^antenna\|^detailed route\|^6_\|^router\|^Design area" $(TOP_LOGS)/5_route.log $(TOP_LOGS)/6_final.log && \
 	  $(call seal,$(TOP_BUILD)/6_final.sha256,$(TOP_ROUTE_IN)); fi
 
+# The last timing misses of the routed top, repaired on its database
+# (7_eco), which the GDS, sign-off and the own checks read.
+top-eco: top-route
+	@if $(call unchanged,$(TOP_BUILD)/7_eco.sha256,$(TOP_ECO_IN)); then echo "top-eco: inputs unchanged"; else \
+	  rm -f $(TOP_BUILD)/7_eco.sha256 && \
+	  $(TOP_BACK_ENV) $(LAYOUT) flow/top/eco.tcl > $(TOP_LOGS)/7_eco.log 2>&1 && \
+	  $(CHECK_LAYOUT_LOG) $(TOP_LOGS)/7_eco.log && \
+	  grep -h "^6_eco_in\|^eco\|^7_eco\|^Design area" $(TOP_LOGS)/7_eco.log && \
+	  $(call seal,$(TOP_BUILD)/7_eco.sha256,$(TOP_ECO_IN)); fi
+
 # The tiles come in from their own GDS and the cells from the kit's. The
 # SRAM has no GDS in the kit and keeps its LEF abstract as a black box.
-top-gds: top-route tile-gds
-	@if $(call unchanged,$(TOP_BUILD)/6_final_gds.sha256,$(TOP_GDS_IN)); then echo "top-gds: inputs unchanged"; else \
-	  rm -f $(TOP_BUILD)/6_final_gds.sha256 $(TOP_BUILD)/6_final.gds && \
-	  klayout -zz -rd in_def=$(TOP_BUILD)/6_final.def -rd lyt=$(TILE_PLATFORM)/KLayout/asap7.lyt \
+top-gds: top-eco tile-gds
+	@if $(call unchanged,$(TOP_BUILD)/7_eco_gds.sha256,$(TOP_GDS_IN)); then echo "top-gds: inputs unchanged"; else \
+	  rm -f $(TOP_BUILD)/7_eco_gds.sha256 $(TOP_BUILD)/7_eco.gds && \
+	  klayout -zz -rd in_def=$(TOP_BUILD)/7_eco.def -rd lyt=$(TILE_PLATFORM)/KLayout/asap7.lyt \
 	    -rd lefs="$(TOP_GDS_LEFS)" -rd gds="$(TILE_CELL_GDS) $(TILE_BUILD)/6_final.gds" \
-	    -rd black_boxes=fakeram7_64x256 -rd top=$(TOP) -rd out=$(TOP_BUILD)/6_final.gds \
-	    -r flow/common/gds.py > $(TOP_LOGS)/6_gds.log 2>&1 && \
-	  grep -h "^wrote\|^black box" $(TOP_LOGS)/6_gds.log && test -s $(TOP_BUILD)/6_final.gds && \
-	  $(call seal,$(TOP_BUILD)/6_final_gds.sha256,$(TOP_GDS_IN)); fi
+	    -rd black_boxes=fakeram7_64x256 -rd top=$(TOP) -rd out=$(TOP_BUILD)/7_eco.gds \
+	    -r flow/common/gds.py > $(TOP_LOGS)/7_gds.log 2>&1 && \
+	  grep -h "^wrote\|^black box" $(TOP_LOGS)/7_gds.log && test -s $(TOP_BUILD)/7_eco.gds && \
+	  $(call seal,$(TOP_BUILD)/7_eco_gds.sha256,$(TOP_GDS_IN)); fi

@@ -1,10 +1,12 @@
 include = "signoff/tagger.limits.toml"
 design = "designs/tagger.json"
+# The top holds 16 tiles in its GDS, so each tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/top/1_synth.v"
-def = "build/top/6_final.def"
-gds = "build/top/6_final.gds"
+def = "build/top/7_eco.def"
+gds = "build/top/7_eco.gds"
 
 [[mode]]
 name = "func"
