@@ -43,7 +43,8 @@ mutants-tile:
 	signoff run signoff/tagger_tile.toml -j $(THREADS) --only mutants --out build/signoff/ci_mutants_tile
 
 # Two groups side by side: the flow with the top's mutants, and the model,
-# schedule, benches with coverage and the tile's mutants.
+# schedule, benches with coverage and the tile's mutants. The top's
+# floorplan and placement are checked against the placed tile's views.
 ci:
-	@scripts/run_steps.sh tile-check tile-eqcheck tile-early top-check top-early mutants-top + \
+	@TOP_TILE_VIEWS=placed scripts/run_steps.sh tile-check tile-eqcheck tile-early top-check top-early mutants-top + \
 	  model-check schedule-check bench-top bench-tile mutants-tile

@@ -17,7 +17,7 @@ TILE_RTL := $(wildcard rtl/tagger_sched_pkg.sv rtl/tagger_tables_pkg.sv) $(sort 
 endif
 endif
 
-TILE_MAKE := Makefile tools/tools.mk flow/tile.mk
+TILE_MAKE := tools/tools.mk flow/tile.mk
 TILE_COMMON := flow/common/setup.tcl flow/common/stage.tcl flow/tile/settings.tcl
 TILE_LAYOUT_ENV := FLOW_DIR=flow BUILD_DIR=$(TILE_BUILD) REPORT_DIR=$(TILE_REPORTS) \
                    DESIGN=$(TILE) SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_BUILD)/1_synth.v
