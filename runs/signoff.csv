@@ -1,0 +1,17 @@
+name,figure,value
+tagger_tile,bench_interval,50
+tagger_tile,bench_lanes,24
+tagger_tile,bench_latency,271
+tagger_tile,bench_min_latency,271
+tagger_tile,cell_area_um2,7866.58
+tagger_tile,core_area_um2,12735
+tagger_tile,die_area_um2,13262.3
+tagger_tile,excepted_endpoints,0
+tagger_tile,exceptions,1
+tagger_tile,hold_slack_ns,0.008752
+tagger_tile,period_ns,1
+tagger_tile,power_mw,13.1668
+tagger_tile,setup_slack_ns,0.050393
+tagger_tile,synth_cells,46620
+tagger_tile,timed_endpoints,46369
+tagger_tile,wire_length_um,269236
