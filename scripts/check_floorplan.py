@@ -566,6 +566,7 @@ def check_top_scan(placed, cells, problems):
         net = net_of.get(("PIN", start))
         flops = []
         segments = []
+        order = []
         reached = False
         while net is not None:
             following, reached = downstream(net, end)
@@ -578,6 +579,7 @@ def check_top_scan(placed, cells, problems):
                 problems.append("chain %d meets %s a second time" % (chain, owner))
                 break
             seen.add((owner, inner))
+            order.append((owner, inner))
             if inner is None:
                 flops.append(owner)
                 net = net_of.get((owner, "QN"))
@@ -585,8 +587,8 @@ def check_top_scan(placed, cells, problems):
                 segments.append((int(re.search(r"(\d+)$", owner).group(1)), inner))
                 net = net_of.get((owner, "scan_out[%d]" % inner))
         expected = [(2 * chain + tile, inner) for tile in (0, 1) for inner in range(4)] if chain < 8 else []
-        print("chain %d: %d top flops, then %s%s" % (chain, len(flops),
-              " ".join("%d.%d" % segment for segment in segments) or "no tile",
+        print("chain %d: tile chains %s, then %d top flops%s" % (chain,
+              " ".join("%d.%d" % segment for segment in segments) or "none", len(flops),
               "" if reached else ", does not reach " + end))
         if not reached:
             problems.append("chain %d does not run from %s to %s" % (chain, start, end))
@@ -594,9 +596,13 @@ def check_top_scan(placed, cells, problems):
             problems.append("chain %d passes tile chains %s, not %s" % (chain, segments, expected))
         if not flops:
             problems.append("chain %d holds none of the top's flops" % chain)
-        last = flops[-1] if chain == 8 and flops else ""
+        # The tiles' scan inputs keep the RTL's wiring, so a chain through
+        # tiles starts on them, and no chain ends on a synchronizer's first stage.
+        if segments and order and order[0][1] is None:
+            problems.append("chain %d has top flops ahead of its first tile" % chain)
+        last = order[-1][0] if order and order[-1][1] is None else ""
         if "sync_meta" in last:
-            problems.append("chain 8 ends on the synchronizer stage %s" % last)
+            problems.append("chain %d ends on the synchronizer stage %s" % (chain, last))
     missing = scan_flops - {owner for owner, inner in seen if inner is None}
     if missing:
         problems.append("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[0]))

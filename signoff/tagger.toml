@@ -38,6 +38,31 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, synchronized in their own domain"
 
+# In shift mode the resets reach the same synchronizers: the scan flops
+# have no reset pin, so there is no bypass.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset inputs, synchronized in their own domain; no reset bypass for scan"
+
+# The register port crosses from cfg_clk to clk and back by a four-phase
+# handshake (Interface, Register port).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.xfer_req", "u_regs.xfer_ack"]
+reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.xfer_we", "u_cfg_port.xfer_addr", "u_cfg_port.xfer_wdata"]
+reason = "transfer fields held from the request's rise until the acknowledge has fallen; the core side reads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+reason = "read data held from the acknowledge's rise until the request falls; the port side loads it only on the synchronized acknowledge"
+
 # Budgets for the ports in the mode where the specification gives none:
 # each keeps the budget of its own interface, so that every port is
 # constrained in every mode.

@@ -2,11 +2,14 @@
 # Chains 0 to 7 already run through the tiles in the netlist: scan_in[c]
 # feeds tile 2c, whose chains lead into tile 2c+1 and on to scan_out[c].
 # The top's clk flops are cut into eight vertical bands of equal count,
-# and the band over tile column k of a half is threaded in front of tile
-# 2c, with c = 3 - k in the west half and c = 4 + k in the east half. The
-# cfg_clk flops make chain 8 from scan_in[8] to scan_out[8]. Within a band
-# a chain climbs its west half and comes back down its east half. QN feeds
-# the next SI, so every chain inverts from flop to flop.
+# and the band over tile column k of a half is threaded behind tile 2c+1,
+# between its last chain and scan_out[c], with c = 3 - k in the west half
+# and c = 4 + k in the east half. The tiles' scan inputs then stay as the
+# RTL wires them, which the equivalence checks compare in functional mode.
+# The cfg_clk flops make chain 8 from scan_in[8] to scan_out[8]. Within a
+# band a chain climbs its west half and comes back down its east half, and
+# no chain ends on a synchronizer's first stage. QN feeds the next SI, so
+# every chain inverts from flop to flop.
 
 # Clock port behind a clock pin, through buffers and inverters
 proc clock_source {iterm} {
@@ -49,23 +52,26 @@ proc snake {entries} {
   lmap entry [concat $up $down] { lindex $entry 0 }
 }
 
+# A chain must not end on a synchronizer's first stage, so those flops go
+# to the start of their chain. The chain holds database handles, so the
+# test reads each flop's name.
+proc first_stages_first {chain} {
+  set first_stages {}
+  set others {}
+  foreach inst $chain {
+    if {[string match *sync_meta_q* [$inst getName]]} { lappend first_stages $inst } else { lappend others $inst }
+  }
+  concat $first_stages $others
+}
+
 set core_flops [lsort -integer -index 1 $core_flops]
 set chains {}
 for {set band 0} {$band < 8} {incr band} {
   set chain [expr {$band < 4 ? 3 - $band : $band}]
-  dict set chains $chain [snake [lrange $core_flops [expr {$band * $total / 8}] [expr {($band + 1) * $total / 8 - 1}]]]
+  set flops [lrange $core_flops [expr {$band * $total / 8}] [expr {($band + 1) * $total / 8 - 1}]]
+  dict set chains $chain [first_stages_first [snake $flops]]
 }
-
-# A chain must not end on a synchronizer's first stage, so those flops of
-# chain 8 go to its start.
-# The chain holds database handles, so the test reads each flop's name.
-set first_stages {}
-set others {}
-foreach inst [snake $port_flops] {
-  if {[string match *sync_meta_q* [$inst getName]]} { lappend first_stages $inst } else { lappend others $inst }
-}
-if {![llength $first_stages]} { error "no synchronizer first stage among the cfg_clk flops" }
-set port_chain [concat $first_stages $others]
+set port_chain [first_stages_first [snake $port_flops]]
 dict set chains 8 $port_chain
 
 # Returns the net on an output pin, made if the pin has none
@@ -109,27 +115,37 @@ proc thread {block net flops report chain} {
   return $net
 }
 
+# Threads a chain's flops from a head net to the scan output port, which
+# then leaves the net it had.
+proc thread_to_port {block head chain flops report} {
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  set net [thread $block $head $flops $report $chain]
+  if {$old eq $head} {
+    # The head net fed the port directly; the port now hangs on the tail.
+    set old "NULL"
+  }
+  $scan_out connect $net
+  if {$old ne "NULL"} { remove_dead_drivers $old }
+}
+
 set report [open $::env(BUILD_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < 8} {incr chain} {
-  set tile_in [[$block findInst "u_tile_[expr {2 * $chain}]"] findITerm {scan_in[0]}]
-  set head [$tile_in getNet]
-  if {$head eq "NULL"} { error "tile input of chain $chain is open" }
-  $tile_in disconnect
-  $tile_in connect [thread $block $head [dict get $chains $chain] $report $chain]
-  puts "chain $chain: [llength [dict get $chains $chain]] top flops ahead of tiles [expr {2 * $chain}] and [expr {2 * $chain + 1}]"
+  set tile [expr {2 * $chain + 1}]
+  set tile_out [[$block findInst "u_tile_$tile"] findITerm {scan_out[3]}]
+  set head [$tile_out getNet]
+  if {$head eq "NULL"} { set head [output_net $block $tile_out] }
+  thread_to_port $block $head $chain [dict get $chains $chain] $report
+  puts "chain $chain: [llength [dict get $chains $chain]] top flops behind tiles [expr {2 * $chain}] and $tile"
 }
 
 set scan_in [$block findBTerm {scan_in[8]}]
-set scan_out [$block findBTerm {scan_out[8]}]
 set net [$scan_in getNet]
 if {$net eq "NULL"} {
   set net [odb::dbNet_create $block {scan_in[8]}]
   $scan_in connect $net
 }
-set net [thread $block $net $port_chain $report 8]
-set old [$scan_out getNet]
-$scan_out disconnect
-$scan_out connect $net
-if {$old ne "NULL"} { remove_dead_drivers $old }
+thread_to_port $block $net 8 $port_chain $report
 puts "chain 8: [llength $port_chain] cfg_clk flops"
 close $report
