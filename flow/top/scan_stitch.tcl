@@ -123,7 +123,15 @@ proc thread_to_port {block head chain flops report} {
   $scan_out disconnect
   set net [thread $block $head $flops $report $chain]
   if {$old eq $head} {
-    # The head net fed the port directly; the port now hangs on the tail.
+    # The head net fed the port directly and bears the port's name, which
+    # would give the port a second driver in a written netlist: it takes
+    # the name of the pin that drives it, and the port hangs on the tail.
+    set driver ""
+    foreach iterm [$head getITerms] {
+      if {[$iterm isOutputSignal]} { set driver "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" }
+    }
+    if {$driver eq ""} { error "the net of scan_out\[$chain\] has no driver" }
+    $head rename [string map {[ _ ] _} $driver]
     set old "NULL"
   }
   $scan_out connect $net
