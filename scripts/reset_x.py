@@ -37,7 +37,7 @@ TILE_SIGNALS = [
     "u_ctrl.ln5_wr_o", "u_ctrl.ln3_score_we",
     "u_pair.pr1_valid", "u_pair.pr2_valid", "u_pair.pr3_valid", "u_pair.pr4_valid", "u_pair.pr5_valid",
     "u_pair.pr6_valid", "u_pair.pr7_valid", "u_pair.pr8_valid", "u_pair.pr9_valid",
-    "u_softmax.last_valid", "u_softmax.row_live",
+    "u_softmax.sm0_last_valid", "u_softmax.st_row_live",
     "u_softmax.sm1_valid", "u_softmax.sm2_valid", "u_softmax.sm3_valid", "u_softmax.aw1_valid",
 ]
 
