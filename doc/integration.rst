@@ -54,6 +54,14 @@ Timing at the boundary
      - both, shift mode
      - 4 ns in and out at 10 ns
 
+Scan: nine chains, shifted at 10 ns with ``scan_en`` high. Chain ``c``
+(0 to 7) runs on ``clk`` from ``scan_in[c]`` through the four chains of
+tile ``2c``, then those of tile ``2c+1``, then 1,430 of the top's flops to
+``scan_out[c]``: 19,940 flops in all. Chain 8 holds the 87 ``cfg_clk``
+flops. Each flop passes its inverted output to the next, so a pattern
+leaves chains 0 to 7 true and chain 8 inverted (measured by the
+project's scan shift check on the routed netlists, first full pass).
+
 ``clk`` and ``cfg_clk`` are asynchronous to each other. Both resets are
 asynchronous inputs, synchronized inside, with the minimum lengths of the
 Interface page.

@@ -85,6 +85,39 @@ clocks are still ideal. Records of the runs follow the table.
      - 0
      - 222,438 (tiles included)
      - 58,157 (routed, top's own)
+   * - first-full-pass, tile
+     - tile
+     - 27ce340
+     - routed, GDS, full sign-off
+     - +50.4 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 1 track
+     - 0
+     - 7,927 (cells)
+     - 46,620 (synthesis), 51,711 (routed)
+   * - first-full-pass, top
+     - top
+     - b27ca8b
+     - routed, ECO, GDS, full sign-off
+     - +42.6 (own extraction)
+     - 0
+     - +5.0 (FF, own extraction)
+     - 61 tracks
+     - 0
+     - 222,767 (tiles included)
+     - 35,369 (synthesis), 60,460 (routed, top's own)
+   * - first-full-pass, flat
+     - top with tiles
+     - b27ca8b
+     - flat timing of the routed levels
+     - +42.6
+     - 0
+     - +5.0 (FF)
+     -
+     -
+     -
+     -
 
 .. toctree::
 
@@ -94,3 +127,4 @@ clocks are still ideal. Records of the runs follow the table.
    top-trial
    top-first-route
    tile-first-route
+   first-full-pass

@@ -10,55 +10,60 @@ under a top (`tagger`) that sequences them, exchanges keys and values,
 holds the weights in one 64x256 SRAM and runs the class head. Weights are
 loaded through a request/acknowledge register port on its own clock.
 
-![Placed top: two rows of eight tiles on a horizontal spine, hub column with the SRAM](doc/images/top_placed.png)
+![Routed top: two rows of eight tiles on a horizontal spine that carries the top's wiring, hub column with the SRAM](doc/images/top_routed.png)
 
 The specification is in doc/ (start at the Jet tagger specification page,
 `doc/specification.rst`); ports and registers are on the Interface page.
 
 ## Targets and measured results
 
-The tile has been routed to GDS and run through the full sign-off once;
-the top has a first route. Neither level is **signed off** yet.
+Both levels are routed to GDS by make and have each been through a full
+sign-off run, and the top has been timed flat with its 16 tiles. Figures
+below come from the first full pass (runs/first-full-pass), the tile's
+layout of commit 27ce340 and the top's of b27ca8b. The design is **not
+signed off**: the tile's run gives SIGNOFF PASS (27 checks), the top's fails only on static IR drop (28 checks pass).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Latency, last beat to tag | at most 280 cycles, equal for every jet | 271 on every jet (spread 0) | bench `workload` and `offsets`, dbde509 |
 | Interval at 24 lanes | one jet every 50 cycles | 50 (all jets accepted at spacing 50) | bench `workload`, dbde509 |
 | Lanes | 16 to 28 | 24 (16 misses the latency bound: 324) | runs/schedule-lanes, cdcfd04 |
-| Tile cells | 26,000 planned, ceiling 52,000 | 46,544 after synthesis, 52,495 routed | runs/tile-trial, runs/tile-first-route |
-| Top's own cells | 16,000 planned, ceiling 32,000 | 35,357 after synthesis | runs/top-trial, 6232357 |
-| Tile setup at SS, 5% OCV | 1.0 GHz | +44.3 ps (sign-off, routed) | runs/tile-first-route, 6cb42d6 |
-| Tile hold at SS and FF | 0 or more | +10.0 ps SS, +7.9 ps FF (sign-off) | runs/tile-first-route, 6cb42d6 |
-| Top setup and hold | 1.0 GHz, hold at SS and FF | +35.7 ps setup, +4.2 ps hold, extracted, own report (no sign-off run yet) | runs/top-first-route |
-| Tile clock | skew and clock-pin slew (60 ps at TT) | 18.7 ps skew, 33.5 ps slew, 209 ps insertion at SS | runs/tile-first-route |
-| Tile static IR drop | at most 1% | 0.24% at 13.2 mW | runs/tile-first-route |
-| SLVT share | at most 25% | tile 5.1%, top 0% | `make signoff-own` on the routed tile |
-| Tile outline | 2:1 at 58% | 81.432 x 162.864 um, 58.0% at floorplan | runs/tile-trial |
-| Top outline | 2:1, channels at most 12 um | 788.4 x 394.2 um, channels 5.994 um | runs/top-trial |
-| Tile DRC, LVS, equivalence | kit deck, no open or short | pass (sign-off) | runs/tile-first-route |
-| Mutants | 26 of 30, 14 of 20 control | top 26 of 30 and 14 of 20; tile pass | dbde509 |
-| Coverage | 90% lines and branches | tile 100% and 100% (sign-off); top not run | runs/tile-first-route |
+| Tile cells | 26,000 planned, ceiling 52,000 | 46,620 after synthesis, 51,711 routed | runs/first-full-pass |
+| Top's own cells | 16,000 planned, ceiling 32,000 | 35,369 after synthesis, 60,460 routed | runs/first-full-pass |
+| Tile setup and hold, SS and FF, 5% OCV | 1.0 GHz, hold 0 or more | +50.4 ps setup, +8.8 ps hold (sign-off) | runs/first-full-pass |
+| Top setup and hold | 1.0 GHz, hold at SS and FF | +51.5 ps setup, +6.1 ps hold (sign-off, all corners and both modes) | runs/first-full-pass |
+| Flat top with tiles | same targets | +42.6 ps setup SS, +25.7 ps hold SS, +5.0 ps hold FF, both modes | `make signoff-own`, b27ca8b |
+| Tile clock tree | skew and clock-pin slew (60 ps) | 11.7 ps skew, 33.5 ps clock slew at TT, 215 ps mean insertion at SS (sign-off); own script: 14.1 ps skew, 46.7 ps slew at SS | sign-off, `make signoff-own` |
+| Top clock | skew at the port registers | clk spread 46.7 ps over all 159,521 register clock pins (flat, SS) | `make signoff-own` |
+| Static IR drop | 1% in the tile, 2% at the top | tile 0.29% (2.0 mV); top 18.3% VDD, 16.1% VSS (fails, pending) | runs/first-full-pass |
+| Power | | tile 13.2 mW; top 232.1 mW with the tiles and the SRAM's 3 mW | sign-off |
+| SLVT share | at most 25% | tile 7.0%, top 0% | `make signoff-own` |
+| Tile outline | 2:1 at 58% | 81.432 x 162.864 um, 58.1% at floorplan | `make signoff-own` |
+| Top outline | 2:1, channels at most 12 um | 789.48 x 394.74 um, channels 6.048 um | `make signoff-own` |
+| DRC, LVS, equivalence | kit deck, no open or short | tile pass; top pass | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | top and tile pass | sign-off, CI |
+| Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the bit-exact reference model
 with its seeded cases, the frame schedule with its collision proof, the
-full RTL at 24 lanes, the self-checking testbench (all runs pass in
-Verilator and in the project's simulator, also on the RTL as synthesis
-reads it), both levels placed on their floorplans within 50 ps of the
-period, the tile's equivalence with the RTL, the early sign-off of both
-levels' constraints, and the mutant bars at both levels.
+full RTL at 24 lanes, the self-checking testbench, both levels routed to
+a merged GDS through make with a scripted ECO stage at the top, a full
+sign-off run of each level, flat timing of the top with its tiles at SS
+and FF in both modes, the project's own measurements (`make
+signoff-own`: scan shift through all chains of both levels, reset from X,
+SLVT share, stage slack, cloning record, tile clock tree at three
+corners, flat timing, floorplans; 17 of 17 pass), and coverage at both
+levels.
 
-Open: the tile's full sign-off ended with two failures outside the layout
-(three particle-ID bits of the broadcast constituent unread, now allowed
-with a reason, and no recorded figures yet), and the RTL has changed since
-(register names in the softmax), so it must run again. The top's
-committed floorplan does not route to the end (tile pins off the track
-grid; a trial floorplan on the grid routes clean), and the top has no full
-sign-off run, no flat timing with its tiles and no coverage run yet. RTL
-freeze is not declared. The cell counts are well over the plan's
-estimates (see runs/tile-trial and runs/top-trial). Every open item that a
-check fails on stands in signoff/pending with its figure.
+**RTL freeze** is declared as of commit 1c2b494, the RTL's last change
+(see the specification's RTL freeze section). From here on an RTL change
+needs a reason from a report, a review or a failing test.
+
+Open: the top's static IR drop (18.3% on VDD, 16.1% on VSS against 2%, with the mesh fed at the 86.4 um feed points) is not diagnosed yet; `make signoff` has been run step by step through make in one build folder, not yet as one call from a clean checkout. The cell counts are well over the plan's estimates (see
+runs/tile-trial and runs/top-trial). Every open item that a check fails
+on stands in signoff/pending with its figure.
 
 ## Using it
 
@@ -72,15 +77,27 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's self-checks, regenerates the schedule outputs and
-compares them with the committed ones, runs the sign-off command's
-design and bench checks at both levels, takes the tile through placement
+It runs two groups side by side. One takes the tile through placement
 with the floorplan and scan check, proves the tile's netlists equal to
-the RTL, runs the early sign-off of both placed levels, the top's
-floorplan and scan check, and the mutant checks of both levels. It takes
-about 45 minutes on 6 threads. `make help` lists the other targets (the
-tile's and the top's back-end stages, `signoff-own` for the project's own
-measurements, `pictures`, `cases`, `schedule-solve`).
+the RTL, runs the early sign-off of the placed tile, places the top
+against the placed tile's views with its floorplan and scan check and
+early sign-off, and runs the top's mutants. The other runs the model's
+self-checks, regenerates the schedule outputs and compares them with the
+committed ones, runs the sign-off command's lock, design, bench and
+coverage checks at both levels, and the tile's mutants. A clean clone took 27 minutes on 8 threads a group.
+
+The sign-off of the whole design, outside CI:
+
+    make signoff
+
+It builds both levels from the checkout to GDS (the tile, then the top
+against the tile's routed views, with the top's ECO stage), runs the
+sign-off command on the tile and then on the top, the project's own
+measurements (`make signoff-own`) and the pictures, and fails if any
+step fails or a verdict is not SIGNOFF PASS. Its layout steps take about
+ten minutes on 8 threads; each sign-off run takes one to two hours.
+`SIGNOFF_RECORD=--record` writes the runs' figures to runs/signoff.csv.
+`make help` lists the other targets.
 
 build/ holds every output and is never committed; link it to a folder of
 your own before a long run.
