@@ -99,10 +99,10 @@ clocks are still ideal. Records of the runs follow the table.
    * - first-full-pass, top
      - top
      - b27ca8b
-     - routed, ECO, GDS, full sign-off
-     - +42.6 (own extraction)
+     - routed, ECO, GDS, full sign-off (fails IR)
+     - +51.5 (sign-off)
      - 0
-     - +5.0 (FF, own extraction)
+     - +6.1 (sign-off)
      - 61 tracks
      - 0
      - 222,767 (tiles included)
