@@ -107,22 +107,26 @@ signoff-own:
 	  --log $(OWN_LOGS)/floorplan_top.log '$(OWN_FLOORPLAN_TOP)'; \
 	$(OWN_CHECK) --summary
 
-# Both levels from the checkout to GDS, the sign-off command on each level,
-# then the project's own measurements and the pictures. Each step runs
-# whatever the one before it gave, and the target fails if any step failed
-# or a verdict is not PASS. SIGNOFF_RECORD=--record writes the runs' figures
-# to runs/signoff.csv.
-SIGNOFF_RECORD ?=
+# Both levels from the checkout to GDS, then the sign-off command on each
+# level side by side (the tile's run and the own measurements beside the
+# top's run), then the pictures. Each step runs whatever the one before it
+# gave, and the target fails if any step failed or a verdict is not PASS.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, and
+# --release applies the release bars.
+SIGNOFF_ARGS ?=
+TILE_SIGNOFF_THREADS ?= 5
 
 .PHONY: signoff
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory tile-gds tile-final-views || status=1; \
-	signoff run signoff/tagger_tile.toml -j $(THREADS) $(SIGNOFF_RECORD) | tee build/signoff_tagger_tile.log; \
+	@status=0; rm -f build/signoff_own.status; \
+	$(MAKE) --no-print-directory tile-gds tile-final-views top-gds || status=1; \
+	( signoff run signoff/tagger_tile.toml -j $(TILE_SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff_tagger_tile.log 2>&1; \
+	  $(MAKE) --no-print-directory signoff-own > build/signoff_own.log 2>&1; echo $$? > build/signoff_own.status ) & \
+	signoff run signoff/tagger.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_tagger.log 2>&1; \
+	wait; \
+	cat build/signoff_tagger_tile.log build/signoff_own.log build/signoff_tagger.log; \
 	tail -1 build/signoff_tagger_tile.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) --no-print-directory top-gds || status=1; \
-	signoff run signoff/tagger.toml -j $(THREADS) $(SIGNOFF_RECORD) | tee build/signoff_tagger.log; \
 	tail -1 build/signoff_tagger.log | grep -q "^SIGNOFF PASS" || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
+	grep -qx 0 build/signoff_own.status || status=1; \
 	$(MAKE) --no-print-directory pictures-routed || status=1; \
 	exit $$status

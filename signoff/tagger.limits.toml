@@ -83,3 +83,9 @@ max = 0
 figure = "interval_lane_product"
 value = "(bench_interval - 1) * bench_lanes"
 max = 1199
+
+# outline at RTL freeze: twice as wide as tall, two rows of eight tiles
+# on the spine with the hub column, 789.48 x 394.74 um
+[[goal]]
+figure = "die_area_um2"
+max = 311700

@@ -3,6 +3,7 @@ kind = "block"
 kit = "asap7"
 
 # planned 26,000 cells at 24 lanes; ceiling at twice the estimate
+# (46,544 at the trial synthesis: the specification's corrected estimate)
 cells = 52000
 
 [limits]
@@ -24,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: twice as tall as wide at 58% starting
+# utilization of the frozen netlist, 81.432 x 162.864 um
+[[goal]]
+figure = "die_area_um2"
+max = 13300

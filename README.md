@@ -96,7 +96,7 @@ sign-off command on the tile and then on the top, the project's own
 measurements (`make signoff-own`) and the pictures, and fails if any
 step fails or a verdict is not SIGNOFF PASS. Its layout steps take about
 ten minutes on 8 threads; each sign-off run takes one to two hours.
-`SIGNOFF_RECORD=--record` writes the runs' figures to runs/signoff.csv.
+`SIGNOFF_ARGS=--record` writes the runs' figures to runs/signoff.csv.
 `make help` lists the other targets.
 
 build/ holds every output and is never committed; link it to a folder of
