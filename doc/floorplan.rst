@@ -83,13 +83,83 @@ on the spine (M4 and M6); ``cfg_*``, ``cfg_clk``, ``cfg_rst_n``, ``clk`` and
 ``rst_n`` on the north edge over the hub and ``scan_*`` on the south edge
 over the hub (M5).
 
-Power
------
+Power grid
+----------
 
-The top's grid has M1 and M2 rails in its rows, M5 stripes in the spine,
-the hub and over the SRAM, M6 straps of 0.288 um every 10.8 um, M7 straps
-of 0.544 um every 21.6 um, and an M8/M9 mesh of 1.6 um straps every
-43.2 um. The tiles' M5 stripes meet the M6 straps. The mesh is fed at
-fixed points on M9 that stand for the chip grid above the block: 45 VDD
-and 36 VSS points, 86.4 um apart. The 3% static drop per rail is shared as
-1% inside the tile and 2% at the top.
+The 3% static drop per rail is shared as 1% inside the tile and 2% at the
+top, so the top's grid may lose at most 14 mV between the chip's bumps and
+a tile's M5 stripes.
+
+The grid starts from the current it carries. A tile draws 13.2 mW (its
+sign-off run), so 18.9 mA, and the top's own logic with the SRAM about
+21 mW (232.1 mW in the top's first sign-off run, less 16 tiles), for
+332 mA a rail in all. Two thirds of it is drawn over the tiles, at
+1.4 uA per um2.
+
+From the tile outwards the current passes these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps of each net
+     - Job
+   * - M5
+     - the tile's stripes (its supply pins)
+     - inside the tile, counted in the tile's own 1%
+   * - M6
+     - 0.288 um every 10.8 um
+     - crosses every tile stripe, carries the current to the M7 straps
+   * - M7
+     - 0.544 um every 21.6 um
+     - carries it up to the nearest M8 strap
+   * - M8, M9
+     - 1.944 um every 6.048 um
+     - spread it between the bumps
+
+The kit gives M8 and M9 0.4 ohm a square in the sign-off analysis, no
+less than M7, so the upper mesh must be wide rather than thick. Both
+layers carry no signals, so each net takes a third of each layer: straps
+just under the kit's 2 um maximum width, with the 1.08 um spacing that
+wide metal needs between VDD and VSS. That gives each net 1.25 ohm a
+square in each direction. M6 and M7 stay as thin as before, since the top
+routes its signals over the tiles on them. A strap loaded evenly along
+its length and fed at both ends loses ``j L^2 R / 8``, which gives 1.2 mV
+on M6 (fed every 21.6 um) and 0.1 mV on M7 (fed every 6 um).
+
+The mesh is fed at fixed points that stand for the chip grid above the
+block, and not along every strap. They are a checkerboard of VDD and VSS
+bumps 43.2 um apart, centred on the die, each a 10.8 um pad that lands on
+the M9 straps of its net beneath it: 77 VDD and 76 VSS bumps, 4.3 mA
+each. The first grid had 45 VDD and 36 VSS points 86.4 um apart, each on a
+single 1.6 um strap, with straps every 43.2 um. Its first sign-off run
+read 128 mV on VDD and 113 mV on VSS: a feed point's 11 mA ran 31 um
+along one M9 strap to the nearest M8 strap of its net, which alone lost
+about 90 mV, and the VSS points stood 86 um from the die's west and south
+edges.
+
+``scripts/grid_budget.py`` solves the M8 and M9 mesh as a sheet with the
+tiles' and the top's load spread over their areas and every bump pad held
+at the supply, and adds the M6 and M7 drops above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - first grid (1.6 um every 43.2 um, points 86.4 um apart)
+     - 76 mV
+     - 94 mV
+   * - this grid
+     - 4.2 mV (0.60%)
+     - 5.2 mV (0.74%)
+
+The sheet model reads low on a sparse mesh, where the current crowds onto
+single straps (76 mV against the 128 mV measured), but it holds once the
+strap pitch is small beside the bump pitch, as here. The drop that the
+sign-off command measures on the final layout is in the run table.
+
+Via arrays keep within the kit's cut spacing: M6 to M7 cuts every 78 nm,
+M7 to M8 every 0.22 um, and M8 to M9 every 0.432 um, 16 to 25 cuts a
+crossing, which keeps the layout and the analysis to a reasonable size.

@@ -13,15 +13,17 @@ add_pdn_stripe -grid top -layer M5 -width $stripe_width \
   -spacing $stripe_spacing -pitch $stripe_pitch -offset $stripe_offset
 add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {$mesh_spacing / 2}]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr {$mesh_spacing / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # Cut pitches above M6 keep the via arrays within the kit's via spacing.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Tiles: their M5 stripes meet the M6 straps. The halo keeps the top's own
 # M5 stripes clear of the tiles' pin edges.
@@ -38,14 +40,17 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # Feed points
-# One source of each net on an M9 strap of that net every bump_pitch, VDD
-# and VSS half a pitch apart, written as the power analysis reads them and
-# as sign-off's power sources.
+# Bumps on a checkerboard centred on the die, VDD where the row and column
+# numbers add up to an even number. Each bump lands on every M9 strap of
+# its net whose centre lies under its pad, as a column of points one strap
+# width apart. They are written as the power analysis reads them and as
+# sign-off's power sources.
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
-set pitch [dbu $bump_pitch]
+set columns [expr {int(($W / 2.0 - [dbu $bump_size]) / [dbu $bump_pitch])}]
+set rows [expr {int(($H / 2.0 - [dbu $bump_size]) / [dbu $bump_pitch])}]
 set sources [open $::env(BUILD_DIR)/feed_points.toml w]
-foreach {net volts shift} {VDD 0.7 0 VSS 0.0 1} {
+foreach {net volts parity} {VDD 0.7 0 VSS 0.0 1} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -56,17 +61,28 @@ foreach {net volts shift} {VDD 0.7 0 VSS 0.0 1} {
   set straps [lsort -integer -unique $straps]
   set out [open $::env(BUILD_DIR)/$net.vsrc w]
   set points {}
-  for {set x [expr {$pitch / 2 + $shift * $pitch / 2}]} {$x < $W} {incr x $pitch} {
-    set nearest [lindex [lsort -integer -index 1 [lmap strap $straps { list $strap [expr {abs($strap - $x)}] }]] 0 0]
-    for {set y [expr {$pitch / 2 + $shift * $pitch / 2}]} {$y < $H} {incr y $pitch} {
-      puts $out [format "%.3f, %.3f, %.3f, %.2f" [um $nearest] [um $y] $bump_size $volts]
-      lappend points [format {["M9", %.3f, %.3f]} [um $nearest] [um $y]]
+  set bumps 0
+  for {set column [expr {-$columns}]} {$column <= $columns} {incr column} {
+    for {set row [expr {-$rows}]} {$row <= $rows} {incr row} {
+      if {(($column + $row) & 1) != $parity} continue
+      incr bumps
+      set x [expr {$W / 2 + $column * [dbu $bump_pitch]}]
+      set y [expr {$H / 2 + $row * [dbu $bump_pitch]}]
+      set under [lmap strap $straps { expr {abs($strap - $x) <= [dbu $bump_size] / 2 ? $strap : [continue]} }]
+      if {$under eq ""} { error "bump at [um $x] [um $y] has no $net strap beneath it" }
+      set steps [expr {int([dbu $bump_size] / 2 / [dbu $mesh_width])}]
+      foreach strap $under {
+        for {set step [expr {-$steps}]} {$step <= $steps} {incr step} {
+          set point_y [expr {$y + $step * [dbu $mesh_width]}]
+          puts $out [format "%.3f, %.3f, %.3f, %.2f" [um $strap] [um $point_y] $mesh_width $volts]
+          lappend points [format {["M9", %.3f, %.3f]} [um $strap] [um $point_y]]
+        }
+      }
     }
   }
   close $out
   puts $sources "sources.$net = \[[join $points {, }]\]"
-  set points [llength $points]
-  puts "$net fed at $points points"
+  puts "$net fed by $bumps bumps at [llength $points] points"
   check_power_grid -net $net -floorplanning
 }
 close $sources

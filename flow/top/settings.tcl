@@ -105,17 +105,27 @@ set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 21.6
-set mesh_width 1.6
-set mesh_pitch 43.2
+# M8 and M9 carry no signals, so their straps take two thirds of each
+# layer: the widest the kit allows (2 um) on a 6.048 um pitch, VDD and VSS
+# 1.08 um apart. The kit gives both layers 0.4 ohm a square, no less than
+# M7, so sparse straps drop tens of millivolts between feed points.
+set mesh_width 1.944
+set mesh_pitch 6.048
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+# Cut pitches keep the via arrays within the kit's via spacing and the
+# cut count within reason (16 to 25 cuts a crossing on M8 to M9).
+set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.22
+set m8_m9_cut_pitch 0.432
 # M8 and M9 have no resistance in the platform, so they take the
 # extraction rules' values (per micron at minimum width, as setRC.tcl).
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
-# Feed points stand for the chip grid's bumps: one source of each net on
-# the M9 straps every bump_pitch in both directions, VDD and VSS offset
-# by half a pitch.
-set bump_pitch 86.4
-set bump_size 1.6
+# Feed points stand for the chip grid's bumps: a checkerboard of VDD and
+# VSS bumps every bump_pitch, centred on the die, each a pad of bump_size
+# that lands on the M9 straps of its net beneath it.
+set bump_pitch 43.2
+set bump_size 10.8
 
 # Scan
 # Chains 0 to 7 are on clk and run through tiles 2c and 2c+1, chain 8

@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""Static drop budget of the top's supply grid, from the floorplan settings."""
+
+import argparse
+import re
+
+import numpy as np
+
+
+def settings(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(-?[0-9.eE+-]+)\s*$", line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
+    return values
+
+
+def floorplan(path):
+    # The snapped sizes, as the top's floorplan stage prints them
+    for line in open(path):
+        match = re.match(r"tile ([0-9.]+) x ([0-9.]+) um, channel ([0-9.]+), spine ([0-9.]+), hub ([0-9.]+), margin ([0-9.]+) um", line)
+        if match:
+            return dict(zip(("tile_width", "tile_height", "channel", "spine", "hub", "margin"), map(float, match.groups())))
+    raise SystemExit("%s has no floorplan line" % path)
+
+
+def tile_boxes(s):
+    w, h, ch, m, spine, hub = s["tile_width"], s["tile_height"], s["channel"], s["margin"], s["spine"], s["hub"]
+    columns = [m + i * (w + ch) for i in range(4)] + [m + 4 * w + 3 * ch + hub + i * (w + ch) for i in range(4)]
+    rows = [m, m + h + spine]
+    return [(x, y, w, h) for x in columns for y in rows]
+
+
+def bumps(width, height, pitch, pad, parity):
+    columns = int((width / 2 - pad) / pitch)
+    rows = int((height / 2 - pad) / pitch)
+    return [(width / 2 + c * pitch, height / 2 + r * pitch)
+            for c in range(-columns, columns + 1) for r in range(-rows, rows + 1) if (c + r) % 2 == parity]
+
+
+def mesh_drop(width, height, boxes, tile_amps, rest_amps, sheet_ohms, points, pad, step=1.0):
+    # The M8 and M9 straps as one sheet, each layer conducting along its
+    # own direction; the load is spread over the tiles and the rest of the
+    # die, and every bump pad is held at the supply.
+    nx, ny = int(round(width / step)), int(round(height / step))
+    x, y = np.meshgrid((np.arange(nx) + 0.5) * step, (np.arange(ny) + 0.5) * step, indexing="ij")
+    in_tile = np.zeros((nx, ny), bool)
+    for (x0, y0, w, h) in boxes:
+        in_tile |= (x >= x0) & (x < x0 + w) & (y >= y0) & (y < y0 + h)
+    tile_area = sum(w * h for (_, _, w, h) in boxes)
+    load = np.where(in_tile, tile_amps / tile_area, rest_amps / ((~in_tile).sum() * step * step)) * step * step
+    fixed = np.zeros((nx, ny), bool)
+    for (px, py) in points:
+        fixed |= (abs(x - px) <= pad / 2) & (abs(y - py) <= pad / 2)
+    conductance = 1.0 / sheet_ohms
+
+    def apply(v):
+        v = np.where(fixed, 0.0, v)
+        out = np.zeros_like(v)
+        d = v[1:, :] - v[:-1, :]
+        out[:-1, :] -= d
+        out[1:, :] += d
+        d = v[:, 1:] - v[:, :-1]
+        out[:, :-1] -= d
+        out[:, 1:] += d
+        return np.where(fixed, 0.0, out * conductance)
+
+    b = np.where(fixed, 0.0, load)
+    v = np.zeros_like(b)
+    r = b.copy()
+    p = r.copy()
+    rr = (r * r).sum()
+    for _ in range(50000):
+        ap = apply(p)
+        alpha = rr / (p * ap).sum()
+        v += alpha * p
+        r -= alpha * ap
+        rn = (r * r).sum()
+        if rn < 1e-32 * b.size:
+            break
+        p = r + rn / rr * p
+        rr = rn
+    else:
+        raise SystemExit("mesh solve did not converge")
+    worst = np.unravel_index(np.argmax(v), v.shape)
+    return v.max(), ((worst[0] + 0.5) * step, (worst[1] + 0.5) * step)
+
+
+def strap_drop(band_amps_per_um2, band, length, ohms_per_square, strap_width):
+    # A strap loaded evenly along its length and fed from both ends
+    return band_amps_per_um2 * band * length ** 2 / 8 * ohms_per_square / strap_width
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", default="flow/top/settings.tcl")
+    parser.add_argument("--floorplan", default="build/top/logs/2_floorplan.log", help="the floorplan stage's log")
+    parser.add_argument("--tile-mw", type=float, required=True, help="one tile's power")
+    parser.add_argument("--top-mw", type=float, required=True, help="the top's own logic and the SRAM")
+    parser.add_argument("--volts", type=float, default=0.7)
+    parser.add_argument("--ohms", default="M6=0.38,M7=0.401,M8=0.401,M9=0.401", help="sheet resistance a square")
+    parser.add_argument("--bump-pitch", type=float)
+    parser.add_argument("--mesh-width", type=float)
+    parser.add_argument("--mesh-pitch", type=float)
+    args = parser.parse_args()
+
+    s = settings(args.settings)
+    s.update(floorplan(args.floorplan))
+    ohms = {k: float(v) for k, v in (item.split("=") for item in args.ohms.split(","))}
+    tile_w, tile_h = s["tile_width"], s["tile_height"]
+    width = 2 * s["margin"] + 8 * tile_w + 6 * s["channel"] + s["hub"]
+    height = 2 * s["margin"] + 2 * tile_h + s["spine"]
+    boxes = tile_boxes(s)
+    tile_amps = 16 * args.tile_mw / 1000 / args.volts
+    rest_amps = args.top_mw / 1000 / args.volts
+    tile_density = args.tile_mw / 1000 / args.volts / (tile_w * tile_h)
+    mesh_width = args.mesh_width or s["mesh_width"]
+    mesh_pitch = args.mesh_pitch or s["mesh_pitch"]
+    pitch = args.bump_pitch or s["bump_pitch"]
+    pad = s["bump_size"]
+
+    m6 = strap_drop(tile_density, s["m6_pitch"], s["m7_pitch"], ohms["M6"], s["m6_width"])
+    m7 = strap_drop(tile_density, s["m7_pitch"], mesh_pitch, ohms["M7"], s["m7_width"])
+    sheet = ohms["M8"] * mesh_pitch / mesh_width
+    print("supply %.0f mA: 16 tiles x %.1f mW, top and SRAM %.1f mW" % ((tile_amps + rest_amps) * 1000, args.tile_mw, args.top_mw))
+    print("M6 straps %.3f um every %.1f um, fed every %.1f um: %.2f mV" % (s["m6_width"], s["m6_pitch"], s["m7_pitch"], m6 * 1000))
+    print("M7 straps %.3f um every %.1f um, fed every %.3f um: %.2f mV" % (s["m7_width"], s["m7_pitch"], mesh_pitch, m7 * 1000))
+    for net, parity in (("VDD", 0), ("VSS", 1)):
+        points = bumps(width, height, pitch, pad, parity)
+        drop, where = mesh_drop(width, height, boxes, tile_amps, rest_amps, sheet, points, pad)
+        total = drop + m6 + m7
+        print("%s mesh %.3f um every %.3f um (%.2f ohm a square), %d bumps %.1f um apart: %.2f mV at (%.0f, %.0f); "
+              "with M6 and M7 %.2f mV, %.2f%%" % (net, mesh_width, mesh_pitch, sheet, len(points), pitch, drop * 1000,
+                                                 where[0], where[1], total * 1000, total / args.volts * 100))
+
+
+if __name__ == "__main__":
+    main()
