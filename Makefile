@@ -17,6 +17,7 @@ seal = $(call inputs_hash,$(2)) > $(1)
 include flow/tile.mk
 include flow/top.mk
 include flow/signoff.mk
+include flow/records.mk
 include project.mk
 
 .PHONY: help

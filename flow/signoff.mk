@@ -50,12 +50,10 @@ OWN_STAGE_SLACK = $(OWN_TILE_ENV) $(OWN_TILE_SPEF) DATABASE=$(TILE_BUILD)/$(OWN_
   OUT=$(OWN_BUILD)/tile_$(OWN_TILE_STAGE)_registers.txt $(LAYOUT) scripts/register_timing.tcl && \
   python3 scripts/stage_slack.py --registers $(OWN_BUILD)/tile_$(OWN_TILE_STAGE)_registers.txt --stages doc/stages.rst
 
-OWN_CLONES = $(OWN_TILE_ENV) DATABASE=$(TILE_BUILD)/3_2_timing.odb OUT=$(OWN_BUILD)/tile_3_2_timing_registers.txt \
-  $(LAYOUT) scripts/register_timing.tcl && \
-  $(OWN_TILE_ENV) DATABASE=$(TILE_BUILD)/3_place.odb OUT=$(OWN_BUILD)/tile_3_place_registers.txt \
-  $(LAYOUT) scripts/register_timing.tcl && \
-  python3 scripts/clone_record.py --before $(OWN_BUILD)/tile_3_2_timing_registers.txt \
-  --after $(OWN_BUILD)/tile_3_place_registers.txt --out $(OWN_BUILD)/cloning_tile.txt
+# The cloning record of both levels, written beside the own results so that
+# the committed record is only replaced by make cloning-record
+OWN_CLONES = $(MAKE) --no-print-directory cloning-record THREADS=$(OWN_THREADS) \
+  RECORDS_BUILD=$(OWN_BUILD)/records CLONING_RECORD=$(OWN_BUILD)/cloning-record.rst
 
 OWN_TREE = $(OWN_TILE_ENV) $(OWN_TREE_SPEF) DATABASE=$(TILE_BUILD)/$(OWN_TREE_STAGE).odb \
   CTS_OPTIONS="$(CTS_OPTIONS)" CTS_SCRIPT=flow/tile/cts.tcl $(LAYOUT) scripts/clock_tree.tcl

@@ -1,16 +1,20 @@
-# Setup slack and output fanout of every register of a saved stage
-# A routed stage (SPEF given) is timed with its clock tree at both corners,
-# a placed one at the slow corner on estimated wires.
+# Setup slack and fanout of every register of a saved stage, in the
+# functional mode at the slow corner. A routed stage (SPEF given) is timed
+# with its clock tree, a placed one on estimated wires.
 
-source $::env(FLOW_DIR)/common/stage.tcl
-if {[info exists ::env(SPEF)]} {
-  source $::env(FLOW_DIR)/tile/corners.tcl
-  read_db $::env(DATABASE)
-  read_spef $::env(SPEF)
-  read_tree_constraints
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "top"} {
+  source $::env(FLOW_DIR)/top/setup.tcl
 } else {
   source $::env(FLOW_DIR)/common/setup.tcl
-  read_db $::env(DATABASE)
+}
+source $::env(FLOW_DIR)/common/stage.tcl
+read_db $::env(DATABASE)
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+} else {
   read_constraints
   estimate_parasitics -placement
 }
@@ -18,8 +22,30 @@ if {[info exists ::env(SPEF)]} {
 set registers [all_registers -cells]
 if {![llength $registers]} { error "no registers in $::env(DATABASE)" }
 
-# One line a register: name, cell, slack at D, output pin, its fanout
-# and the worst slack through it
+# Loads behind a net, counted through buffers and inverters
+proc loads {net} {
+  global load_count
+  set name [get_full_name $net]
+  if {[info exists load_count($name)]} { return $load_count($name) }
+  set count [llength [get_ports -quiet -of_objects $net]]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [lindex [get_lib_cells -of_objects $cell] 0] name]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      incr count
+      continue
+    }
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set next [get_nets -quiet -of_objects $output]
+      if {[llength $next]} { incr count [loads $next] }
+    }
+  }
+  set load_count($name) $count
+  return $count
+}
+
+# One line a register output: name, cell, slack at D, output pin, the
+# pins on its net, the worst slack through it, and its loads
 set out [open $::env(OUT) w]
 foreach register $registers {
   set cell [get_full_name $register]
@@ -29,13 +55,26 @@ foreach register $registers {
   foreach pin [get_pins -of_objects $register -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
     set fanout 0
+    set load_total 0
     if {[llength $net]} {
       set fanout [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
                         + [llength [get_ports -quiet -of_objects $net]]}]
+      set load_total [loads $net]
     }
     puts $out [list $cell [get_property [lindex [get_lib_cells -of_objects $register] 0] name] \
-      $data_slack [get_property $pin lib_pin_name] $fanout [get_property $pin slack_max]]
+      $data_slack [get_property $pin lib_pin_name] $fanout [get_property $pin slack_max] $load_total]
   }
 }
 close $out
 puts "registers [llength $registers] written to $::env(OUT)"
+
+# Start, end and slack of the worst setup paths, one a path group and endpoint
+if {[info exists ::env(PATHS)]} {
+  set out [open $::env(PATHS) w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 50] {
+    puts $out [list [get_full_name [$path startpoint]] [get_full_name [$path pin]] \
+      [sta::time_sta_ui [$path slack]]]
+  }
+  close $out
+  puts "worst paths written to $::env(PATHS)"
+}
