@@ -65,3 +65,39 @@ A projection result is written from the ``ln4_`` register into its store
 at the end of ``n + 4``, so it is readable from ``n + 5``. A value sum
 writes ``o`` from the ``ln5_`` register at the end of ``n + 5`` after its
 last term.
+
+Balanced paths
+--------------
+
+Two long paths are split into stages in the RTL so that they keep pace
+with the MAC pipeline: the pairwise mass path (the chained multiplies and
+the log tables of ``tile_pair``) and the softmax sum and reciprocal. The
+margin of each is the worst setup slack of its stages on the routed tile,
+at SS in the functional mode, as the stage slack page in Runs gives it
+(``make stage-slack-record`` on the tile of the first full pass, layout
+stamp ``bfe6156f31392f99``). The lane stages are given for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stages
+     - Worst stage
+     - Margin (ps)
+   * - Pairwise mass
+     - ``pr1_`` to ``pr9_``
+     - ``pr5_`` (+55.5), then ``pr7_`` (+56.9) and ``pr3_`` (+74.7)
+     - +55.5
+   * - Softmax sum and reciprocal
+     - ``sm2_`` to ``sm4_``
+     - ``sm2_`` partial sums (+47.8); the sum ``sm3_`` has +192.5 and
+       the reciprocal ``sm4_`` +175.2
+     - +47.8
+   * - MAC lane
+     - ``ln1_`` to ``ln5_``
+     - ``ln3_`` (+44.0), then ``ln4_`` (+49.4)
+     - +44.0
+
+Both paths have more margin than the lane's worst stage. Note that the
+softmax's worst path starts at ``sm1_shift[0]``, a register with 587 loads
+on the routed tile (see the cloning record in Runs).

@@ -128,3 +128,5 @@ clocks are still ideal. Records of the runs follow the table.
    top-first-route
    tile-first-route
    first-full-pass
+   stage-slack
+   cloning-record
