@@ -18,6 +18,7 @@ include flow/tile.mk
 include flow/top.mk
 include flow/signoff.mk
 include flow/records.mk
+include flow/handoff.mk
 include project.mk
 
 .PHONY: help
@@ -41,4 +42,5 @@ help:
 	@echo "                    clock tree, flat timing of the top with its tiles, floorplans)"
 	@echo "make signoff        both levels to GDS, the sign-off command on each, the own measurements, pictures"
 	@echo "make pictures-routed  pictures of the routed tile and top"
+	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of the routed tile and top in build/handoff"
 	@echo "make ci             the checks that run on every landing"
