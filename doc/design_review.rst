@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A
-second reading of the plan added R2-1 to R2-3. Every row names the test or
+second reading of the plan added R2-1 to R2-3. The power grid was
+redesigned after the first full pass, and a reader given only the
+specification and the new Power grid section added PG-1 to PG-6. Every row names the test or
 run in this repository that covers it. Test names are the testbench's runs
 (``+test=NAME``) and the schedule generator's proof.
 
@@ -106,3 +108,52 @@ run in this repository that covers it. Test names are the testbench's runs
      - low
      - ``LANES = 24`` is the only admissible value of those built.
      - Specification, Sizes and margins
+   * - PG-1
+     - The power grid section said the tiles draw two thirds of the
+       332 mA; 16 tiles at 18.9 mA draw 302 mA (91%), and at the stated
+       1.4 uA per um2 a tile would need 13,500 um2.
+     - medium
+     - The text now gives 91% over the tiles, which cover two thirds of
+       the die. The budget script already loads each tile's outline with
+       18.9 mA.
+     - ``scripts/grid_budget.py``; sign-off ``ir`` on the top
+   * - PG-2
+     - The drop depends on the die outline, the bump origin and the tile
+       positions, which the section did not give; the worst point is a die
+       corner on VSS, 68 um from the nearest VSS bump.
+     - medium
+     - The section gives the outline and the bump array's first and last
+       positions, and names the corners as the worst VSS points (3.9 mV in
+       the mesh model).
+     - ``scripts/grid_budget.py``; sign-off ``ir`` on the top
+   * - PG-3
+     - Nothing stated what chip integration must provide: 153 connections
+       on a 43.2 um checkerboard with a fixed parity, 332 mA a rail, no
+       chip wiring on M8 or M9 over the block. At 86.4 um bumps each would
+       carry about 17 mA and the 14 mV budget would be at risk.
+     - high
+     - The Integration page's supply section states the bump array, its
+       parity and pad size, the current a rail and a bump, and the M8 and
+       M9 blockage as requirements on the chip.
+     - Integration page, Supply
+   * - PG-4
+     - The top's own cells and the SRAM had no budget from M6 down to the
+       rails.
+     - medium
+     - They draw a fifth of the tile's density on the tile's rail and
+       stripe pattern. Their drop is left out of the budget model and is
+       inside the sign-off figure, which measures every cell's pin.
+     - sign-off ``ir`` on the top
+   * - PG-5
+     - M6 and M7 strap pitches (10.8 and 21.6 um) are not whole numbers of
+       tracks (0.064 um).
+     - low
+     - No change: these straps are those of the first grid, which passed
+       the sign-off rule deck and the router's check.
+     - sign-off ``drc`` and ``routing`` on the top
+   * - PG-6
+     - The section's "16 to 25 cuts a crossing" did not match the pitches
+       (28, 27 and 25 cuts), and V5 was not described.
+     - low
+     - The section lists each via array with its cut count.
+     - Floorplan, Power grid

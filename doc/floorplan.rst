@@ -93,8 +93,9 @@ a tile's M5 stripes.
 The grid starts from the current it carries. A tile draws 13.2 mW (its
 sign-off run), so 18.9 mA, and the top's own logic with the SRAM about
 21 mW (232.1 mW in the top's first sign-off run, less 16 tiles), for
-332 mA a rail in all. Two thirds of it is drawn over the tiles, at
-1.4 uA per um2.
+332 mA a rail in all. The tiles cover two thirds of the die and draw 91%
+of it, at 1.4 uA per um2; the top's own rows and the SRAM draw the rest,
+at about 0.3 uA per um2.
 
 From the tile outwards the current passes these layers:
 
@@ -130,17 +131,23 @@ on M6 (fed every 21.6 um) and 0.1 mV on M7 (fed every 6 um).
 The mesh is fed at fixed points that stand for the chip grid above the
 block, and not along every strap. They are a checkerboard of VDD and VSS
 bumps 43.2 um apart, centred on the die, each a 10.8 um pad that lands on
-the M9 straps of its net beneath it: 77 VDD and 76 VSS bumps, 4.3 mA
-each. The first grid had 45 VDD and 36 VSS points 86.4 um apart, each on a
+the M9 straps of its net beneath it: 17 columns by 9 rows from
+(49.14, 24.57) to (740.34, 370.17) um on the 789.48 x 394.74 um die, VDD
+at the centre and at every position whose column and row numbers add up
+to an even number. That makes 77 VDD and 76 VSS bumps of 4.3 mA each,
+and puts VDD bumps on all four corners of the array, so the die's corners
+are furthest from a VSS bump (68 um). The first grid had 45 VDD and 36 VSS points 86.4 um apart, each on a
 single 1.6 um strap, with straps every 43.2 um. Its first sign-off run
 read 128 mV on VDD and 113 mV on VSS: a feed point's 11 mA ran 31 um
 along one M9 strap to the nearest M8 strap of its net, which alone lost
 about 90 mV, and the VSS points stood 86 um from the die's west and south
 edges.
 
-``scripts/grid_budget.py`` solves the M8 and M9 mesh as a sheet with the
-tiles' and the top's load spread over their areas and every bump pad held
-at the supply, and adds the M6 and M7 drops above:
+``scripts/grid_budget.py`` solves the M8 and M9 mesh as a sheet, with
+each tile's 18.9 mA spread over its outline, the top's 30 mA over the
+rest of the die and every bump pad held at the supply, and adds the M6
+and M7 drops above. Its worst points are the die's corners on VSS and the
+west edge on VDD:
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +167,15 @@ single straps (76 mV against the 128 mV measured), but it holds once the
 strap pitch is small beside the bump pitch, as here. The drop that the
 sign-off command measures on the final layout is in the run table.
 
-Via arrays keep within the kit's cut spacing: M6 to M7 cuts every 78 nm,
-M7 to M8 every 0.22 um, and M8 to M9 every 0.432 um, 16 to 25 cuts a
-crossing, which keeps the layout and the analysis to a reasonable size.
+The top's own cells sit on M1 and M2 rails with M5 stripes every 5.4 um,
+as in the tile. They draw a fifth of the tile's current density, and
+their drop below M6 is not in the budget above. The sign-off analysis
+measures every cell's pin, so it is in the measured figure.
+
+Via arrays keep within the kit's cut spacing and the cut count within
+reason: M5 to M6 as the grid generator fills the 0.12 x 0.288 um
+crossing, M6 to M7 cuts every 78 nm (28 a crossing), M7 to M8 every
+0.22 um (27), and M8 to M9 every 0.432 um (25).
+
+The grid takes about 8% of the M6 tracks and 7% of the M7 tracks from
+the top's signals, as the first grid did, and all of M8 and M9.

@@ -71,10 +71,44 @@ clustering block should sit west of the tagger and the trigger sorter
 east of it. The register port, both clocks and both resets enter on the
 north edge over the hub, and the scan ports on the south edge.
 
-The block uses M1 to M7 for signals. M8 and M9 carry its supply mesh,
-which expects to be fed from the chip grid at points every 86.4 um; the
-analysis of this block assumes those points (Floorplan, Power). The static
-drop inside the block is budgeted at 2% at the top and 1% in the tiles.
+The block uses M1 to M7 for signals. M8 and M9 carry its supply mesh
+over the whole die, so the chip routes nothing on M8 or M9 over the
+block.
+
+Supply
+------
+
+VDD and VSS enter only through the chip grid's bumps above the block. The
+block's static drop analysis assumes them at these positions, and the
+chip must provide them as stated (Floorplan, Power grid):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Value
+   * - Bump array
+     - 17 columns by 9 rows, 43.2 um apart, centred on the die: from
+       (49.14, 24.57) to (740.34, 370.17) um in the block's coordinates
+   * - Nets
+     - VDD at the centre and wherever column and row numbers add up to an
+       even number (77 bumps, all four corners); VSS at the others (76)
+   * - Landing
+     - each bump a pad of at least 10.8 um on M9 (or a layer above it),
+       joined to every M9 strap of its net beneath it, with at least two
+       cuts to each strap
+   * - Current
+     - 332 mA a rail at 232 mW (the top's first sign-off run at TT; the
+       run table holds the current figure), 4.3 mA a bump on average
+   * - Drop
+     - the block's analysis holds each bump at the supply: the chip's own
+       drop up to the bumps comes on top of the block's 3%
+
+The exact point list is ``power.sources`` in the top's sign-off
+configuration, which the grid stage writes and checks (``make
+top-floorplan``). The array is symmetric about both centre lines, so a
+mirrored block keeps it. The block must be placed with its array on the
+chip's bump lattice and VDD on VDD bumps.
 
 Pins
 ----
