@@ -13,7 +13,8 @@ module tagger_tb;
   localparam int SET_MAIN = 0;
   localparam int SET_EDGE = 1;
   localparam int SET_FLAT = 2;
-  localparam int SETS = 3;
+  localparam int SET_PAD = 3;
+  localparam int SETS = 4;
   localparam int SRAM_ROWS = 64;
   localparam int SCRATCH_ROW = 63;
   localparam int CFG_TIMEOUT = 400;
@@ -256,6 +257,54 @@ module tagger_tb;
       image_vec[set][r] = image_file[r];
     set_size[set] = count;
   endtask
+
+  // padding-first jets, written by tb/gen_padding_jets.py
+  task automatic fill_padding_set();
+    jet_vec[SET_PAD][0] = 596'h000000000715b25002003d83001804affc016dbbe460113b6813009c000000000ff9f5c0550000000000c2b9c035d095f582473cc014144c1b64e1218cc3970e6280ffc8efc000000000;
+    score_vec[SET_PAD][0] = 36'hf9f3d2d2;
+    jet_vec[SET_PAD][1] = 596'h0000000007fcfe90089f004d0074000000000421a3002af1a46101baf543f81200000000000000000004047a808140000000010a738436f1fd01c3941f77ea25327fff09436000000000;
+    score_vec[SET_PAD][1] = 36'h47d52c34;
+    jet_vec[SET_PAD][2] = 596'h0000000000e6fbd001c853d780203b810801a9cf81600f8febf20114000000001beb0140a71c479605c0000000000794028358bd10302b33f30462c2000000000100c14a0fc000000000;
+    score_vec[SET_PAD][2] = 36'hf3d1f3f3;
+    jet_vec[SET_PAD][3] = 596'h64de6801580000000009006f80ba000000000000000000000000000014e6a827ec73e6416b00000000000000000009aa5b0ba601cedc871c1b08072780000000001506a1e6c000000000;
+    score_vec[SET_PAD][3] = 36'h122e387f;
+    jet_vec[SET_PAD][4] = 596'h000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000001004010b4600afb8c410000000004faff05fc67cbfeba66000000000;
+    score_vec[SET_PAD][4] = 36'hc7ffecff;
+    jet_vec[SET_PAD][5] = 596'h00000000000000000008780d803200000000083d7d000e7e64a800a0000000000000000000c267ba0318000000002039fe81f80000000007fd8580b24fd7fc0a24000000000000000000;
+    score_vec[SET_PAD][5] = 36'h010de10b;
+    jet_vec[SET_PAD][6] = 596'ha7173e000a2fcb000080000000000000000005d75540060000000000000000000000000000000000000000000000000000000000000000000000000000000000000fa4706c8000000000;
+    score_vec[SET_PAD][6] = 36'h1953f164;
+    jet_vec[SET_PAD][7] = 596'h000000000000000000303bb58004c73c8c0060000000000000000002735e20022fe70ac01200000000000000000000000000000000000000000000000000000000000000000000000000;
+    score_vec[SET_PAD][7] = 36'h2a49c3df;
+    jet_vec[SET_PAD][8] = 596'h0000000007ec405006af0630003c0000000003e973002630c82d02abfabea021c7e0fd41c30000000000000000002f9bc991200000000000000000000000000002ff7fc4e0a000000000;
+    score_vec[SET_PAD][8] = 36'hecbdecf4;
+    jet_vec[SET_PAD][9] = 596'h000718002800000000009a25801c00000000000000000050248200dc00000000105f2240db000000000000000000000000000040ff74277000000000000000000103c5c8ab0000000000;
+    score_vec[SET_PAD][9] = 36'h30f90e25;
+    jet_vec[SET_PAD][10] = 596'h0000000002623fc007800000000041b22c05c0000000001efc1e040800000000000000000083d9661490000000000f7ffb8b3a0000000000000000000000000000000000000000000000;
+    score_vec[SET_PAD][10] = 36'h200d1a39;
+    jet_vec[SET_PAD][11] = 596'h00b91800500000000010e25300420000000000000000001fc3c501e8000000000000000000000000000000000000000000000042cfc829100000000000000000007ec0208da000000000;
+    score_vec[SET_PAD][11] = 36'h1ef61d47;
+    jet_vec[SET_PAD][12] = 596'h0000000002e57c00004000000000b48f200030000000005f5c67002bf365b00237e61900131ee122010ef202f00cc000000001bf708c0960000000004f87f404d5ff24d82ea000000000;
+    score_vec[SET_PAD][12] = 36'h35c1fffe;
+    jet_vec[SET_PAD][13] = 596'h004f6a0008000000000f91b800027e6ec0003ffa8320024d583a001bfb40a8010002f8400900000000000740b00847fc12805a030fa4050012fe603f8053f90440000000000000000000;
+    score_vec[SET_PAD][13] = 36'h050ac8ee;
+    jet_vec[SET_PAD][14] = 596'h392f84002000000000000000000000df5400d000000000000000000300ff6003200000000000000000000000000000000000003f5108082dd27aa05e80000000006f5e78378000000000;
+    score_vec[SET_PAD][14] = 36'he7def0f5;
+    jet_vec[SET_PAD][15] = 596'h813a2e01a20a75201b00000000007ec0540cb0000000000000000000000000000000000000415fb04141174db2580000000000000000000000000000215cc17370000000000000000000;
+    score_vec[SET_PAD][15] = 36'h3cbf324a;
+    jet_vec[SET_PAD][16] = 596'h9affc00009118740004000000000000000000f9c8c60008000000002fa6028002bca140002c06fc20027f9c1f002000000000100e06c0200000000000fa3ff00c47b40f0086000000000;
+    score_vec[SET_PAD][16] = 36'h38fbd2e9;
+    jet_vec[SET_PAD][17] = 596'h1d969c0141f8ba100fc0000000003bc0a805f0000000000000000000000000000ff112829700de201af10630415bc0000000007f7c6c96ce0ae24820302bc36c597e9eeca36000000000;
+    score_vec[SET_PAD][17] = 36'hb5d5d001;
+    jet_vec[SET_PAD][18] = 596'ha5c71c000e2b3bd00089e9b9800849bb64008827002005924b77003b9418e8028000000000070eb200c2f5beb0080000000000000000000000000000000000000081405854a000000000;
+    score_vec[SET_PAD][18] = 36'hc87fc235;
+    jet_vec[SET_PAD][19] = 596'h1d901400080000000036924c80020000000005d686c0008000000000000000001856f14005000000000000000000109bc780260000000000000000000000000000000000000000000000;
+    score_vec[SET_PAD][19] = 36'h56beeae4;
+    jet_vec[SET_PAD][20] = 596'h0000000000000000000000000000000000000c01f400d4c1036e07d7803bc0468000000000a177422ed0000000000000000001408ed4a8c405fbc76e0000000000000000000000000000;
+    score_vec[SET_PAD][20] = 36'h9729e10b;
+    set_size[SET_PAD] = 21;
+  endtask
+  // end of padding-first jets
 
   // constituent stream driver
   task automatic drive_beat(bit first, logic [147:0] data, int case_id);
@@ -792,10 +841,14 @@ module tagger_tb;
       index++;
     end
     send_spaced(make_case(SET_MAIN, index % set_size[SET_MAIN]), interval);
+
+    // Constituent 0 is padding in these, so tile 0 starts both score rows
+    // on a padding key.
+    send_stream(SET_PAD, 0, set_size[SET_PAD], interval);
     drive_idle(1);
     drain();
-    if (results_seen != 2 * interval + 3)
-      fail($sformatf("%0d jets gave %0d results", 2 * interval + 3, results_seen));
+    if (results_seen != 2 * interval + 3 + set_size[SET_PAD])
+      fail($sformatf("%0d jets gave %0d results", 2 * interval + 3 + set_size[SET_PAD], results_seen));
     check_status("after the offsets");
 
     // the flat set, whose image differs from the main one in its constant row
@@ -805,9 +858,9 @@ module tagger_tb;
     send_stream(SET_FLAT, 0, set_size[SET_FLAT], interval);
     drive_idle(1);
     drain();
-    if (results_seen != 2 * interval + 3 + set_size[SET_FLAT])
+    if (results_seen != 2 * interval + 3 + set_size[SET_PAD] + set_size[SET_FLAT])
       fail($sformatf("%0d jets of the flat set gave %0d results", set_size[SET_FLAT],
-                     results_seen - 2 * interval - 3));
+                     results_seen - 2 * interval - 3 - set_size[SET_PAD]));
     check_status("after the flat set");
   endtask
 
@@ -1575,6 +1628,7 @@ module tagger_tb;
     read_set(SET_MAIN, "main");
     read_set(SET_EDGE, "edge");
     read_set(SET_FLAT, "flat");
+    fill_padding_set();
     initial_reset();
     read_capability();
     watchdog_limit = (test_name == "saturate") ? 1200000 : 40000 + 600 * interval;
