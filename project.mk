@@ -3,7 +3,7 @@
 PYTHON ?= python3
 SCHED_BUILD := build/schedule
 
-.PHONY: model-check schedule-check schedule-solve cases bench-top bench-tile mutants-top mutants-tile ci
+.PHONY: model-check schedule-check schedule-solve cases function-top function-tile ci
 
 model-check:
 	$(PYTHON) model/test_model.py
@@ -29,22 +29,28 @@ cases:
 	$(PYTHON) model/gen_tables.py
 	$(PYTHON) model/gen_cases.py
 
-# From RTL freeze on, the benches' coverage runs with them.
-bench-top:
-	signoff run signoff/tagger.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci_top
+# Function checks of each level in one sign-off run: the bench, its
+# coverage (from RTL freeze on) and the mutants share the run's threads, and
+# the bench and coverage are done while the mutated design is still built.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-bench-tile:
-	signoff run signoff/tagger_tile.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci_tile
+function-top:
+	signoff run signoff/tagger.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci_top
 
-mutants-top:
-	signoff run signoff/tagger.toml -j $(THREADS) --only mutants --out build/signoff/ci_mutants
+function-tile:
+	signoff run signoff/tagger_tile.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci_tile
 
-mutants-tile:
-	signoff run signoff/tagger_tile.toml -j $(THREADS) --only mutants --out build/signoff/ci_mutants_tile
+# CI_THREADS is the count for the whole of CI. The top's function run gets
+# two thirds, because its mutant runs come last and set the length of CI.
+# The flow keeps THREADS, the count that make signoff places with.
+CI_THREADS ?= 15
+CI_TILE_THREADS := $(shell echo $$(($(CI_THREADS) / 3)))
+CI_TOP_THREADS := $(shell echo $$(($(CI_THREADS) - $(CI_TILE_THREADS))))
 
-# Two groups side by side: the flow with the top's mutants, and the model,
-# schedule, benches with coverage and the tile's mutants. The top's
-# floorplan and placement are checked against the placed tile's views.
+# Three groups side by side: the top's function checks; the model, schedule
+# and the tile's function checks; the flow. The top's floorplan and
+# placement are checked against the placed tile's views.
 ci:
-	@TOP_TILE_VIEWS=placed scripts/run_steps.sh tile-check tile-eqcheck tile-early top-check top-early mutants-top + \
-	  model-check schedule-check bench-top bench-tile mutants-tile
+	@TOP_TILE_VIEWS=placed scripts/run_steps.sh THREADS=$(CI_TOP_THREADS) function-top + \
+	  model-check schedule-check THREADS=$(CI_TILE_THREADS) function-tile + \
+	  tile-check tile-eqcheck tile-early top-check top-early

@@ -2,7 +2,9 @@
 # Runs make targets in turn, keeps going after a failure, and ends with a
 # count, so that one run shows every failing step. A lone '+' between
 # targets starts a new group: groups run side by side, each in turn, with
-# its output in build/steps/groupN.log, printed whole at the end.
+# its output in build/steps/groupN.log, printed whole at the end. A word
+# NAME=VALUE sets a make variable for the targets after it in its group
+# (THREADS=4).
 set -u
 mkdir -p build/steps
 rm -f build/steps/group*.log build/steps/group*.result
@@ -10,11 +12,15 @@ rm -f build/steps/group*.log build/steps/group*.result
 run_group() {
   local index=$1
   shift
-  local passed=0 failed=0 failures=() target start
+  local passed=0 failed=0 failures=() settings=() target start
   for target in "$@"; do
-    echo "=== make $target"
+    if [[ $target == *=* ]]; then
+      settings+=("$target")
+      continue
+    fi
+    echo "=== make ${settings[*]:+${settings[*]} }$target"
     start=$(date +%s)
-    if make --no-print-directory "$target"; then
+    if make --no-print-directory "${settings[@]}" "$target"; then
       passed=$((passed + 1))
       echo "=== $target passed in $(( $(date +%s) - start )) s"
     else
