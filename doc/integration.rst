@@ -249,7 +249,8 @@ Clocks and resets
 are built inside the block, so the chip balances each clock pin as one
 sink with the insertion delay below. The figures are without the on-chip
 variation derates. They were measured at SS and FF on the top's
-``7_eco`` and the tile's ``6_final`` databases of the first full pass by
+``7_eco`` database of the new power grid (commit db9a4b5, the same
+layout as the release run's) and the tile's ``6_final`` by
 ``scripts/insertion_delay.tcl``, which runs in the layout tool
 (``LAYOUT``) with ``CORNER``, ``DATABASE``, ``SPEF``, ``SDC_FILE`` and,
 at the top, ``MACRO_LIBS`` (the tile's view of the corner and the
@@ -268,23 +269,23 @@ registers), which brings them level with the top's registers.
    * - ``clk``, top's 11,440 registers
      - 1 ns, 10 ns
      - 30 ps, 8 ps
-     - 476.0 ps, 454.2 to 498.7
-     - 299.0 ps, 289.1 to 323.7
+     - 514.7 ps, 492.5 to 539.6
+     - 319.9 ps, 307.6 to 333.1
    * - ``clk``, registers inside the tiles
      -
      -
-     - 479.6 ps (258.4 at the tile pins)
-     - 304.1 ps (168.3 at the tile pins)
+     - 525.0 ps (303.8 at the tile pins)
+     - 329.3 ps (193.5 at the tile pins)
    * - ``clk`` at the SRAM's clock pin
      -
      -
-     - 495.4 ps
-     - 310.6 ps
+     - 540.7 ps
+     - 334.1 ps
    * - ``cfg_clk``, 87 registers
      - 10 ns, 10 ns
      - 30 ps, 8 ps
-     - 120.9 ps, 120.0 to 122.5
-     - 74.7 ps, 74.0 to 75.9
+     - 122.0 ps, 121.2 to 122.9
+     - 76.4 ps, 75.7 to 77.0
 
 Both resets are active low and asynchronous. Each enters a two-flop
 synchronizer in its own clock domain, and every register resets

@@ -69,6 +69,13 @@ FLAT_ENV = TOP_NETLIST=$(FLAT_BUILD)/top.v TILE_NETLIST=$(FLAT_BUILD)/tile.v TOP
   TILE_SPEF=$(TILE_BUILD)/6_final.spef TILE_PREFIX=u_tile_
 OWN_FLAT = $(FLAT_ENV) SDC_FILE=$$sdc OUT=$(FLAT_BUILD)/$${corner}_$${mode}.rpt $(LAYOUT) scripts/flat_timing.tcl
 
+# Static drop of the top's grid with each tile's current spread along its
+# supply stripes, at the powers of the sign-off runs (a tile 13.167 mW, the
+# top's own logic and the SRAM 21.4 mW); it stands in for the sign-off
+# analysis, which takes a tile's current at the middle of each stripe
+OWN_GRID = python3 scripts/grid_budget.py --floorplan $(TOP_BUILD)/logs/2_floorplan.log \
+  --tile-mw 13.167 --top-mw 21.4 --limit-pct 2
+
 # Floorplan checks of each level, on the layouts as they stand
 OWN_FLOORPLAN_TILE = $(MAKE) --no-print-directory -o tile-place tile-check
 OWN_FLOORPLAN_TOP = $(MAKE) --no-print-directory -o top-place top-check
@@ -99,6 +106,7 @@ signoff-own:
 	      --figure '^flat' --log $(OWN_LOGS)/flat_$${corner}_$${mode}.log '$(OWN_FLAT)'; \
 	  done; \
 	done; \
+	$(OWN_CHECK) --name "grid budget, top" --figure '^(VDD|VSS|grid budget)' --log $(OWN_LOGS)/grid_budget.log '$(OWN_GRID)'; \
 	$(OWN_CHECK) --name "floorplan, tile" --figure '^(utilization|die|floorplan check)' \
 	  --log $(OWN_LOGS)/floorplan_tile.log '$(OWN_FLOORPLAN_TILE)'; \
 	$(OWN_CHECK) --name "floorplan, top" --figure '^(die|channels|FAIL|floorplan check)' \

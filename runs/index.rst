@@ -119,6 +119,18 @@ clocks are still ideal. Records of the runs follow the table.
      -
      -
 
+   * - top-power-grid
+     - top
+     - db9a4b5
+     - routed, ECO, GDS, sign-off IR check
+     - +29.9 (flow)
+     - 0
+     - +9.2 (FF, flow)
+     - 31 tracks
+     -
+     -
+     -
+
 .. toctree::
 
    schedule-lanes
@@ -130,3 +142,4 @@ clocks are still ideal. Records of the runs follow the table.
    first-full-pass
    stage-slack
    cloning-record
+   top-power-grid

@@ -3,6 +3,7 @@
 
 import argparse
 import re
+import sys
 
 import numpy as np
 
@@ -95,11 +96,15 @@ def strap_drop(band_amps_per_um2, band, length, ohms_per_square, strap_width):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/top/settings.tcl")
+    parser.add_argument("--tile-settings", default="flow/tile/settings.tcl")
     parser.add_argument("--floorplan", default="build/top/logs/2_floorplan.log", help="the floorplan stage's log")
     parser.add_argument("--tile-mw", type=float, required=True, help="one tile's power")
     parser.add_argument("--top-mw", type=float, required=True, help="the top's own logic and the SRAM")
     parser.add_argument("--volts", type=float, default=0.7)
-    parser.add_argument("--ohms", default="M6=0.38,M7=0.401,M8=0.401,M9=0.401", help="sheet resistance a square")
+    parser.add_argument("--ohms", default="M5=0.463,M6=0.38,M7=0.401,M8=0.401,M9=0.401", help="sheet resistance a square")
+    parser.add_argument("--v5-ohms", type=float, default=11.8, help="one M5 to M6 cut")
+    parser.add_argument("--v5-cuts", type=int, default=2, help="cuts where an M6 strap crosses a tile stripe")
+    parser.add_argument("--limit-pct", type=float, help="fail where a rail's drop exceeds this share of the supply")
     parser.add_argument("--bump-pitch", type=float)
     parser.add_argument("--mesh-width", type=float)
     parser.add_argument("--mesh-pitch", type=float)
@@ -107,6 +112,7 @@ def main():
 
     s = settings(args.settings)
     s.update(floorplan(args.floorplan))
+    tile = settings(args.tile_settings)
     ohms = {k: float(v) for k, v in (item.split("=") for item in args.ohms.split(","))}
     tile_w, tile_h = s["tile_width"], s["tile_height"]
     width = 2 * s["margin"] + 8 * tile_w + 6 * s["channel"] + s["hub"]
@@ -120,20 +126,33 @@ def main():
     pitch = args.bump_pitch or s["bump_pitch"]
     pad = s["bump_size"]
 
+    # The tile's stripes take its current along their length and pass it to
+    # the M6 straps where they cross, each through a via of v5_cuts cuts.
+    m5 = strap_drop(tile_density, tile["stripe_pitch"], s["m6_pitch"], ohms["M5"], tile["stripe_width"])
+    v5 = tile_density * tile["stripe_pitch"] * s["m6_pitch"] * args.v5_ohms / args.v5_cuts
     m6 = strap_drop(tile_density, s["m6_pitch"], s["m7_pitch"], ohms["M6"], s["m6_width"])
     m7 = strap_drop(tile_density, s["m7_pitch"], mesh_pitch, ohms["M7"], s["m7_width"])
     sheet = ohms["M8"] * mesh_pitch / mesh_width
     print("supply %.0f mA: 16 tiles x %.1f mW, top and SRAM %.1f mW" % ((tile_amps + rest_amps) * 1000, args.tile_mw, args.top_mw))
+    print("M5 tile stripes %.3f um every %.1f um, fed every %.1f um: %.2f mV" % (tile["stripe_width"], tile["stripe_pitch"], s["m6_pitch"], m5 * 1000))
+    print("M5 to M6 vias of %d cuts, %.0f uA each: %.2f mV" % (args.v5_cuts, v5 / args.v5_ohms * args.v5_cuts * 1e6, v5 * 1000))
     print("M6 straps %.3f um every %.1f um, fed every %.1f um: %.2f mV" % (s["m6_width"], s["m6_pitch"], s["m7_pitch"], m6 * 1000))
     print("M7 straps %.3f um every %.1f um, fed every %.3f um: %.2f mV" % (s["m7_width"], s["m7_pitch"], mesh_pitch, m7 * 1000))
+    status = 0
     for net, parity in (("VDD", 0), ("VSS", 1)):
         points = bumps(width, height, pitch, pad, parity)
         drop, where = mesh_drop(width, height, boxes, tile_amps, rest_amps, sheet, points, pad)
-        total = drop + m6 + m7
+        total = drop + m5 + v5 + m6 + m7
         print("%s mesh %.3f um every %.3f um (%.2f ohm a square), %d bumps %.1f um apart: %.2f mV at (%.0f, %.0f); "
-              "with M6 and M7 %.2f mV, %.2f%%" % (net, mesh_width, mesh_pitch, sheet, len(points), pitch, drop * 1000,
+              "with M5 to M7 %.2f mV, %.2f%%" % (net, mesh_width, mesh_pitch, sheet, len(points), pitch, drop * 1000,
                                                  where[0], where[1], total * 1000, total / args.volts * 100))
+        if args.limit_pct is not None and total / args.volts * 100 > args.limit_pct:
+            print("grid budget: FAIL, %s drops %.2f%% against %.1f%%" % (net, total / args.volts * 100, args.limit_pct))
+            status = 1
+    if args.limit_pct is not None and not status:
+        print("grid budget: both rails within %.1f%%" % args.limit_pct)
+    return status
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
