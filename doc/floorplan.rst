@@ -118,6 +118,9 @@ From the tile outwards the current passes these layers:
      - 1.944 um every 6.048 um
      - spread it between the bumps
 
+.. image:: images/top_grid.png
+   :alt: The top's supply grid alone: the M8 and M9 mesh over the whole die, the tiles' outlines beneath it
+
 The kit gives M8 and M9 0.4 ohm a square in the sign-off analysis, no
 less than M7, so the upper mesh must be wide rather than thick. Both
 layers carry no signals, so each net takes a third of each layer: straps

@@ -116,7 +116,10 @@ pictures-routed:
 	QT_QPA_PLATFORM=offscreen VIEW=routing DEF=$(TOP_BUILD)/7_eco.def IMAGE=build/pictures/top_routed.png \
 	  LEFS="$(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
 	  openroad -gui -exit flow/top/picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1
-	@ls -l build/pictures/tile_routed.png build/pictures/top_routed.png
+	QT_QPA_PLATFORM=offscreen VIEW=grid DEF=$(TOP_BUILD)/7_eco.def IMAGE=build/pictures/top_grid.png \
+	  LEFS="$(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
+	  openroad -gui -exit flow/top/picture.tcl > $(TOP_LOGS)/picture_grid.log 2>&1
+	@ls -l build/pictures/tile_routed.png build/pictures/top_routed.png build/pictures/top_grid.png
 
 # Back end: clock trees, routing, fill and the merged GDS
 # The tile's routed views stand in for its placed ones before the top's

@@ -11,8 +11,14 @@ set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 # Cells are too small to draw at this scale, so a placed layout shows
 # their density, a routed one (VIEW=routing) its signal and clock wires
-# without the supply grid.
-if {[info exists ::env(VIEW)] && $::env(VIEW) eq "routing"} {
+# without the supply grid, and VIEW=grid the supply grid alone.
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "placement"}]
+if {$view eq "grid"} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
+} elseif {$view eq "routing"} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical*" visible false
