@@ -5,8 +5,7 @@ The tagger reaches the chip as one hardened macro, ``tagger``, of 789.48 x
 394.74 um. It holds its 16 tiles and the weight SRAM, and the chip places
 two of them, one per event stream. These notes give what the chip team
 needs to place, connect, time and test it. Figures come from the routed
-layouts of the first full pass (Runs, First full pass) unless a run is
-named.
+layouts of the closure run (Runs, Closure run) unless a run is named.
 
 Hand-off views
 --------------
@@ -384,7 +383,7 @@ lengths are counted from the chain lists that scan stitching writes
 A tile's four chains hold 2,313, 2,314, 2,314 and 2,314 flops. Each flop
 passes its inverted output to the next, so a pattern leaves chains 0 to 7
 true and chain 8 inverted (measured by the project's scan shift check on
-the routed netlists, first full pass). No chain ends on a synchronizer's
+the routed netlists, closure run). No chain ends on a synchronizer's
 first stage.
 
 The SRAM's timing

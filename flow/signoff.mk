@@ -113,21 +113,22 @@ signoff-own:
 	  --log $(OWN_LOGS)/floorplan_top.log '$(OWN_FLOORPLAN_TOP)'; \
 	$(OWN_CHECK) --summary
 
-# Both levels from the checkout to GDS, then the sign-off command on each
-# level side by side (the tile's run and the own measurements beside the
-# top's run), then the pictures. Each step runs whatever the one before it
+# Both levels from the checkout to GDS, the sign-off command on the tile,
+# then on the top with the own measurements beside it, then the pictures.
+# The top's levels check reads the tile's finished run, so the two runs
+# cannot overlap: run side by side, the top's run failed it. Each step runs whatever the one before it
 # gave, and the target fails if any step failed or a verdict is not PASS.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, and
 # --release applies the release bars.
 SIGNOFF_ARGS ?=
-TILE_SIGNOFF_THREADS ?= 5
+TILE_SIGNOFF_THREADS ?= 15
 
 .PHONY: signoff
 signoff:
 	@status=0; rm -f build/signoff_own.status; \
 	$(MAKE) --no-print-directory tile-gds tile-final-views top-gds || status=1; \
-	( signoff run signoff/tagger_tile.toml -j $(TILE_SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff_tagger_tile.log 2>&1; \
-	  $(MAKE) --no-print-directory signoff-own > build/signoff_own.log 2>&1; echo $$? > build/signoff_own.status ) & \
+	signoff run signoff/tagger_tile.toml -j $(TILE_SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff_tagger_tile.log 2>&1; \
+	( $(MAKE) --no-print-directory signoff-own > build/signoff_own.log 2>&1; echo $$? > build/signoff_own.status ) & \
 	signoff run signoff/tagger.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_tagger.log 2>&1; \
 	wait; \
 	cat build/signoff_tagger_tile.log build/signoff_own.log build/signoff_tagger.log; \

@@ -130,6 +130,17 @@ clocks are still ideal. Records of the runs follow the table.
      -
      -
      -
+   * - closure-run
+     - both
+     - 4b434a6
+     - clean clone to GDS, full sign-off of both levels
+     - +50.4 tile, +39.4 top (sign-off)
+     - 0
+     - +8.8 tile, +9.1 top (sign-off)
+     - 31 tracks (top)
+     - 0
+     - 222,893 (top, tiles included)
+     - 46,620 and 35,369 (synthesis)
 
 .. toctree::
 
@@ -143,3 +154,4 @@ clocks are still ideal. Records of the runs follow the table.
    stage-slack
    cloning-record
    top-power-grid
+   closure-run
