@@ -116,8 +116,9 @@ signoff-own:
 # Both levels from the checkout to GDS, the sign-off command on the tile,
 # then on the top with the own measurements beside it, then the pictures.
 # The top's levels check reads the tile's finished run, so the two runs
-# cannot overlap: run side by side, the top's run failed it. Each step runs whatever the one before it
-# gave, and the target fails if any step failed or a verdict is not PASS.
+# cannot overlap: run side by side, the top's run failed it. Each step
+# runs whatever the one before it gave, and the target fails if any step
+# failed or a verdict is not PASS.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, and
 # --release applies the release bars.
 SIGNOFF_ARGS ?=

@@ -9,7 +9,7 @@ import sys
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 
 # clock gates and synchronizers count with the unit that holds them
-HELPER = re.compile(r"u_\w*(clock_gate|_gate|_sync)$")
+WRAPPER = re.compile(r"u_\w*(clock_gate|_gate|_sync)$")
 
 
 def fail(message):
@@ -90,7 +90,7 @@ def unit_of(name):
     parts = re.sub(r"\[\d+\]", "[*]", name).split(".")[:-1]
     unit = []
     for index, part in enumerate(parts):
-        if part.startswith("u_") and not HELPER.match(part):
+        if part.startswith("u_") and not WRAPPER.match(part):
             unit = parts[:index + 1]
     return ".".join(unit)
 
