@@ -62,5 +62,7 @@ for name in sorted(drawn_macros & lef_cells):
 
 writer = pya.SaveLayoutOptions()
 writer.format = "GDS2"
+# No dates in the header, so that the same layout gives the same file
+writer.gds2_write_timestamps = False
 block.write(out, writer)
 print(f"wrote {out}: {len(list(block.each_inst()))} instances of {len(list(block.called_cells()))} cells")
