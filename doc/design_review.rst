@@ -5,8 +5,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A
 second reading of the plan added R2-1 to R2-3. The power grid was
 redesigned after the first full pass, and a reader given only the
-specification and the new Power grid section added PG-1 to PG-6. Every row names the test or
-run in this repository that covers it. Test names are the testbench's runs
+specification and the new Power grid section added PG-1 to PG-6. A second
+review of the Power grid section, given the specification and the revised
+section with the centre straps, added PG-7 to PG-19. Every row names the
+test or run in this repository that covers it. Test names are the testbench's runs
 (``+test=NAME``) and the schedule generator's proof.
 
 .. list-table::
@@ -157,3 +159,151 @@ run in this repository that covers it. Test names are the testbench's runs
      - low
      - The section lists each via array with its cut count.
      - Floorplan, Power grid
+   * - PG-7
+     - Every current and percentage in the section rests on 0.70 V without
+       saying so, while the specification's targets hold at SS (0.63 V).
+       The rail limit and its 1%/2% split have no source outside the
+       section.
+     - high
+     - The section states that the sign-off analysis and all its figures
+       are at TT (0.7 V), and derives SS by arithmetic: the tile's
+       13.17 mW becomes about 11.3 mW, so the drop in percent is about
+       1.06 times that at TT, and the top's 2% holds at SS below 1.88% at
+       TT. This is not measured. The limit and its split stay in the
+       section.
+     - Floorplan, Power grid (arithmetic only)
+   * - PG-8
+     - No measured drop was given for the grid with the centre pairs. The
+       10 mV was the open estimate scaled by ratios taken on another grid
+       (0.82 on VDD, 0.85 on VSS), and the run table was cited without a
+       run.
+     - high
+     - The projection is gone. The section quotes both rails of the
+       centre-strap run (runs/top-power-grid) beside the estimate. Its
+       figure is the worst node of each rail, the tiles' pins and the
+       top's own cells alike.
+     - sign-off ``ir`` on the top, centre-strap run
+   * - PG-9
+     - The sheet budget gives 1.2 mV for M6 from an even load, while the
+       sign-off analysis puts each tile's current at its stripes'
+       mid-points, which the centre pair collects (about 9.4 mV on the
+       pair by hand). The first grid's model also ranked the rails the
+       other way round from the measurement.
+     - high
+     - The section says the sheet budget's M5 and M6 lines assume current
+       spread along the stripes and leave the pairs out, notes the
+       reversed rails, and judges the pairs by the estimate and the
+       sign-off analysis. No hand figure for the pair is given, and short
+       M7 stubs from the pair to the M8 straps were not tried.
+     - sign-off ``ir`` on the top, centre-strap run
+   * - PG-10
+     - The die corner is 83.7 um from the nearest VSS bump, not 68 um (as
+       PG-2 also said). VDD is furthest from a bump at 65.4 um on both the
+       west and east edges. A VDD bump carries 4.31 mA and a VSS bump
+       4.37 mA on average, not 4.3 mA each.
+     - medium
+     - Corrected from the section's own bump array: 83.7 um to the bump at
+       (49.14, 67.77) um, 65.4 um on the west and east edges, 4.31 and
+       4.37 mA.
+     - Floorplan, Power grid (arithmetic)
+   * - PG-11
+     - The bump pitch (43.2 um) is 7.14 pitches of the M9 straps, so a pad
+       lies over one or two straps of its net, while the sheet model holds
+       every pad at the supply.
+     - medium
+     - The section states that a pad lies over one or two M9 straps of its
+       net and that the configuration's feed points include each, as five
+       points along every strap under the pad. The grid is left as is,
+       since the sign-off analysis feeds the straps that lie under each
+       pad.
+     - sign-off ``ir`` on the top (its ``power.sources``)
+   * - PG-12
+     - The offsets of the 0.288 um M6 straps were not given. A strap at
+       y = 86.4 um would overlap the lower pair's VSS strap and short it
+       if it were VDD.
+     - medium
+     - The section gives the offsets. The 0.288 um straps stand at
+       y = 2.7 um plus steps of 5.4 um, none at 86.4 um. The nearest lie
+       at 83.7, 89.1, 305.1 and 310.5 um, none overlaps a pair, and the
+       closest edges are 0.99 um apart.
+     - sign-off ``drc`` and ``lvs`` on the top, centre-strap run
+   * - PG-13
+     - The pairs were said to take 42 M6 tracks, and the kit's spacing and
+       width rules for 0.544 um M6 were not cited.
+     - low
+     - Corrected to about 44 of the die's 6,170 tracks (0.064 um pitch).
+       The rules are not restated, since the sign-off DRC judges the
+       layout against the kit's deck.
+     - sign-off ``drc`` and ``routing`` on the top, centre-strap run
+   * - PG-14
+     - The pairs cross the whole die at two heights, and nothing showed
+       that no tile pin, block pin or SRAM obstruction lies in their
+       bands.
+     - medium
+     - The section states that no top-level pin lies on M6 within 1.2 um
+       of either pair (read from the routed layout's DEF), that the tile's
+       signal pins all lie on its south edge and that the pairs pass clear
+       of the SRAM. No keep-out is declared.
+     - routed layout's DEF; sign-off ``drc``, ``lvs`` and ``routing`` on
+       the top, centre-strap run
+   * - PG-15
+     - The budget split left gaps: the analysis reads at the stripes'
+       mid-points, so the M5 drop falls in the top's figure, the top's
+       own cells had no limit, and the tile's own drop was not quoted.
+     - medium
+     - The section says the M5 drop from each mid-point counts in the
+       top's figure, that the top's 2% applies to every node at the top,
+       its own cells included, and quotes the tile's 0.25% VDD and 0.29%
+       VSS from the closure run.
+     - sign-off ``ir`` on the tile and on the top
+   * - PG-16
+     - The whole 3% is spent inside the block from ideal feed points, and
+       the integrator lacked a feed requirement: the 153 points, the
+       current per point and per rail, no chip wiring on M8 or M9 over
+       the block and a connection above M9.
+     - medium
+     - The Integration page's Supply section already gave the bump array,
+       its nets, the landing on M9 or above, 332 mA a rail, the average
+       current a bump and the chip's own drop on top of the block's 3%, and
+       its Placement section the M8 and M9 blockage. It now adds the
+       current of two taggers (664 mA a rail). No peak current per bump is
+       given, since no run has reported one.
+     - Integration page, Supply
+   * - PG-17
+     - The die is 18.275 bump pitches wide and 9.14 high, so two abutted
+       taggers do not share the chip's bump lattice, and no placement rule
+       kept VDD on VDD bumps.
+     - medium
+     - The Integration page's Supply section states that two taggers'
+       offset is a whole number of bump pitches in x and y with an even
+       sum of steps, for example 20 pitches (864 um, 74.52 um apart) side
+       by side.
+     - Integration page, Supply
+   * - PG-18
+     - The pair's V5 and V6 cuts were not given, and no via resistance
+       entered the budget.
+     - low
+     - The section gives the pair's V5 array (16 cuts, 2 x 8, where a tile
+       stripe meets its strap) and says the sign-off analysis counts every
+       via's resistance while the sheet budget counts V5 only. The pair's
+       M6 to M7 cuts follow the 78 nm cut pitch of every M6 to M7 crossing
+       and their count is not restated.
+     - Floorplan, Power grid; sign-off ``ir`` on the top
+   * - PG-19
+     - Power figures lacked their runs, the 11 mA per point did not follow
+       from 332 mA over 45 or 36 points, 81 points 86.4 um apart could not
+       fit the die's height, and the pair was called twice as wide (1.89
+       times).
+     - low
+     - Each figure names its run: the closure run for 13.167 and
+       232.5 mW, the first full pass for 128 and 113 mV, and commit
+       33b24d8 for the estimate. The 11.1 mA is the current of one point
+       along one strap in the first full pass, not an average, and the
+       text says so. The first grid's
+       45 and 36 points stand, on an 86.4 um lattice of 9 by 5 and 9 by 4,
+       which fits the die. "Twice" is now "nearly twice". The sheet
+       budget's figures now match the script as the closure run ran it
+       (0.73% and 0.87%) and as the grid's rebuild ran it on the first
+       grid (11.0% and 13.6%).
+     - Floorplan, Power grid; Runs, Closure run, First full pass and Top
+       power grid

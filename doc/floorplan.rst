@@ -88,14 +88,24 @@ Power grid
 
 The 3% static drop per rail is shared as 1% inside the tile and 2% at the
 top, so the top's grid may lose at most 14 mV between the chip's bumps and
-a tile's M5 stripes.
+any node at the top, the tiles' supply pins and the top's own cells alike.
+The sign-off analysis runs at the typical corner (0.7 V), its default, and
+every current and drop in this section is at 0.7 V.
 
-The grid starts from the current it carries. A tile draws 13.2 mW (its
-sign-off run), so 18.9 mA, and the top's own logic with the SRAM about
-21 mW (232.1 mW in the top's first sign-off run, less 16 tiles), for
-332 mA a rail in all. The tiles cover two thirds of the die and draw 91%
-of it, at 1.4 uA per um2; the top's own rows and the SRAM draw the rest,
-at about 0.3 uA per um2.
+The specification's targets hold at SS (0.63 V, 100 C). The drop in
+percent goes as ``P R / V^2``. At SS a tile's dynamic power falls with
+``V^2`` (x0.81) and its leakage rises about sevenfold, so its 13.17 mW at
+TT, of which 0.11 mW is leakage, becomes about 11.3 mW, and the drop in
+percent is about 1.06 times that at TT (arithmetic, not measured, with
+the wires' resistance kept at TT). The 2% at the top thus holds at SS
+while the figure at TT stays below 1.88%.
+
+The grid starts from the current it carries. A tile draws 13.167 mW
+(18.8 mA) and the whole top 232.5 mW in the closure run (Runs, Closure
+run), so the top's own logic with the SRAM draws about 22 mW and the block
+332 mA a rail. The tiles cover two thirds of the die and draw 91% of
+the current, at 1.4 uA per um2. The top's own rows and the SRAM draw the
+rest at about 0.3 uA per um2.
 
 From the tile outwards the current passes these layers:
 
@@ -107,9 +117,11 @@ From the tile outwards the current passes these layers:
      - Job
    * - M5
      - the tile's stripes (its supply pins)
-     - inside the tile, counted in the tile's own 1%
+     - inside the tile, counted in the tile's own 1% (0.25% VDD and 0.29%
+       VSS in the closure run)
    * - M6
-     - 0.288 um every 10.8 um
+     - 0.288 um every 10.8 um, the two nets alternating every 5.4 um from
+       y = 2.7 um, and a 0.544 um strap through the middle of each tile row
      - crosses every tile stripe, carries the current to the M7 straps
    * - M7
      - 0.544 um every 21.6 um
@@ -136,21 +148,31 @@ block, and not along every strap. They are a checkerboard of VDD and VSS
 bumps 43.2 um apart, centred on the die, each a 10.8 um pad that lands on
 the M9 straps of its net beneath it: 17 columns by 9 rows from
 (49.14, 24.57) to (740.34, 370.17) um on the 789.48 x 394.74 um die, VDD
-at the centre and at every position whose column and row numbers add up
-to an even number. That makes 77 VDD and 76 VSS bumps of 4.3 mA each,
-and puts VDD bumps on all four corners of the array, so the die's corners
-are furthest from a VSS bump (68 um). The first grid had 45 VDD and 36 VSS points 86.4 um apart, each on a
-single 1.6 um strap, with straps every 43.2 um. Its first sign-off run
-read 128 mV on VDD and 113 mV on VSS: a feed point's 11 mA ran 31 um
-along one M9 strap to the nearest M8 strap of its net, which alone lost
-about 90 mV, and the VSS points stood 86 um from the die's west and south
-edges.
+at the centre and at every position whose column and row, counted from
+the centre, add up to an even number. That makes 77 VDD bumps of 4.31 mA
+and 76 VSS bumps of 4.37 mA on average, with VDD on all four corners of
+the array. The points furthest from a bump of their net are the die's
+corners for VSS (83.7 um, from the corner at the origin to the bump at
+(49.14, 67.77) um) and, for VDD, the west and east edges level with the
+outer columns' VSS bumps (65.4 um). The bump pitch is 7.14 strap
+pitches, so a pad lies over one or two M9 straps of its net, depending on
+its column. The configuration's feed points include each of them, as five
+points along every strap under a pad.
+
+The first grid had 45 VDD and 36 VSS points on an 86.4 um lattice (9
+columns by 5 rows and 9 by 4), each on a single 1.6 um strap, with straps
+every 43.2 um. Its sign-off run read 128 mV on VDD and 113 mV on VSS
+(Runs, First full pass). The point at (723.6, 43.2) um sent 11.1 mA along
+31.6 um of one M9 strap, which alone lost about 88 mV (Runs, Top power
+grid), and the VSS points stood 86 um from the die's west and south edges.
 
 ``scripts/grid_budget.py`` solves the M8 and M9 mesh as a sheet, with
-each tile's 18.9 mA spread over its outline, the top's 30 mA over the
-rest of the die and every bump pad held at the supply, and adds the M6
-and M7 drops above. Its worst points are the die's corners on VSS and the
-west edge on VDD:
+each tile's 18.8 mA spread over its outline, the top's 31 mA over the
+rest of the die and every bump pad held at the supply. It adds the M5,
+V5, M6 and M7 drops for current drawn evenly along the tile's stripes,
+without the centre pairs. Its worst points are the die's corners on VSS
+and the west edge on VDD. The figures come from the closure run's own
+checks and, for the first grid, from the rebuild (Runs, Top power grid):
 
 .. list-table::
    :header-rows: 1
@@ -159,26 +181,86 @@ west edge on VDD:
      - VDD
      - VSS
    * - first grid (1.6 um every 43.2 um, points 86.4 um apart)
-     - 76 mV
-     - 94 mV
+     - 77 mV (11.0%)
+     - 95 mV (13.6%)
    * - this grid
-     - 4.2 mV (0.60%)
-     - 5.2 mV (0.74%)
+     - 5.1 mV (0.73%)
+     - 6.1 mV (0.87%)
 
 The sheet model reads low on a sparse mesh, where the current crowds onto
-single straps (76 mV against the 128 mV measured), but it holds once the
-strap pitch is small beside the bump pitch, as here. The drop that the
-sign-off command measures on the final layout is in the run table.
+single straps (77 mV against the 128 mV measured, with the rails in the
+other order). Since it spreads the current along the stripes, the centre
+pairs are judged by the estimate and the sign-off analysis below. Short
+M7 stubs from a pair up to the M8 straps were not tried.
+
+The sign-off analysis does not know how a tile draws its current along
+its stripes. It takes each tile's power as one current at the mid-point of
+each M5 stripe, 1.0 to 1.7 mA a stripe, so the stripe's drop from that
+point counts in the top's figure and not in the tile's. With the 10.8 um
+straps alone, that current crossed 2.3 um of the 0.12 um stripe and then
+gathered on the one 0.288 um M6 strap nearest the tile's middle, which
+carried 10.2 of the tile's 18.8 mA to four M7 straps. That path lost
+about 16 mV, and the analysis read 21.0 mV on VDD and 23.3 mV on VSS
+(3.00% and 3.33%, closure run). So a pair of the widest M6 straps, VDD
+below and VSS above with 0.096 um between them, runs across the die
+through the middle of each tile row, with strap centres at y = 85.648 and
+86.288 um and at 308.452 and 309.092 um. Each stripe's mid-point then
+lies 0.32 um from a strap nearly twice as wide (1.89 times).
+
+The nearest 0.288 um straps lie at y = 83.7 and 89.1 um and at 305.1 and
+310.5 um, so none overlaps a pair, and the closest edges (309.364 and
+310.356 um) are 0.99 um apart. The DRC and LVS checks of the centre-strap
+run (runs/top-power-grid) judge the spacing and the nets. The tile's
+signal pins all lie on its south edge, the pairs pass clear of the SRAM,
+and no top-level pin lies on M6 within 1.2 um of either pair in the
+routed layout. The pairs take about 44 of the die's 6,170 M6 tracks
+(0.064 um pitch).
+
+Before the layout was rebuilt, we estimated both grids with the open power
+analysis on the floorplan (recorded with commit 33b24d8), with each tile
+at 13.167 mW loaded at its stripes' mid-points, the kit's sheet
+resistances and the configuration's feed points. The sign-off figures are
+each rail's worst node, from the closure run and from the centre-strap run
+(runs/top-power-grid):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Estimate, VDD
+     - Estimate, VSS
+     - Sign-off, VDD
+     - Sign-off, VSS
+   * - 0.288 um M6 straps only
+     - 17.2 mV
+     - 19.8 mV
+     - 21.0 mV (3.00%)
+     - 23.3 mV (3.33%)
+   * - with the centre pairs
+     - 7.9 mV
+     - 7.3 mV
+     - @IR_VDD@
+     - @IR_VSS@
+   * - with the centre pairs, M7 every 10.8 um
+     - 4.8 mV
+     - 4.4 mV
+     - not built
+     - not built
+
+The estimate read 0.82 and 0.85 of the sign-off figures without the
+pairs. Denser M7 would take tracks from the top's signals and was left out.
 
 The top's own cells sit on M1 and M2 rails with M5 stripes every 5.4 um,
-as in the tile. They draw a fifth of the tile's current density, and
-their drop below M6 is not in the budget above. The sign-off analysis
-measures every cell's pin, so it is in the measured figure.
+as in the tile, at a fifth of its current density. Their drop below M6 is
+in the sign-off figure, which measures every cell's pin, but not in the
+sheet budget.
 
 Via arrays keep within the kit's cut spacing and the cut count within
 reason: M5 to M6 as the grid generator fills the 0.12 x 0.288 um
 crossing, M6 to M7 cuts every 78 nm (28 a crossing), M7 to M8 every
-0.22 um (27), and M8 to M9 every 0.432 um (25).
+0.22 um (27), and M8 to M9 every 0.432 um (25). A tile stripe meets its
+strap of a pair with 16 V5 cuts (2 x 8). The sign-off analysis counts
+every via's resistance, the sheet budget only that of V5.
 
-The grid takes about 8% of the M6 tracks and 7% of the M7 tracks from
-the top's signals, as the first grid did, and all of M8 and M9.
+The grid takes about 9% of the M6 tracks and 7% of the M7 tracks from
+the top's signals, and all of M8 and M9.

@@ -109,6 +109,13 @@ top-floorplan``). The array is symmetric about both centre lines, so a
 mirrored block keeps it. The block must be placed with its array on the
 chip's bump lattice and VDD on VDD bumps.
 
+Two taggers on one chip draw 664 mA a rail. Their offset must be a whole
+number of bump pitches (43.2 um) in x and in y, and the two step counts
+must add up to an even number, so that both blocks' VDD bumps land on the
+chip's VDD bumps. The die is 18.275 pitches wide, so two blocks side by
+side at the same height stand at least 20 pitches (864 um) apart, the
+first even count that clears the die, which leaves 74.52 um between them.
+
 Pins
 ----
 
