@@ -255,8 +255,8 @@ Clocks and resets
 are built inside the block, so the chip balances each clock pin as one
 sink with the insertion delay below. The figures are without the on-chip
 variation derates. They were measured at SS and FF on the top's
-``7_eco`` database of the new power grid (commit db9a4b5, the same
-layout as the release run's) and the tile's ``6_final`` by
+``7_eco`` database with the centre straps (commit 33b24d8, the layout of
+the centre-strap sign-off run) and the tile's ``6_final`` by
 ``scripts/insertion_delay.tcl``, which runs in the layout tool
 (``LAYOUT``) with ``CORNER``, ``DATABASE``, ``SPEF``, ``SDC_FILE`` and,
 at the top, ``MACRO_LIBS`` (the tile's view of the corner and the
@@ -275,23 +275,23 @@ registers), which brings them level with the top's registers.
    * - ``clk``, top's 11,440 registers
      - 1 ns, 10 ns
      - 30 ps, 8 ps
-     - 514.7 ps, 492.5 to 539.6
-     - 319.9 ps, 307.6 to 333.1
+     - 493.9 ps, 467.4 to 516.2
+     - 303.2 ps, 292.8 to 314.2
    * - ``clk``, registers inside the tiles
      -
      -
-     - 525.0 ps (303.8 at the tile pins)
-     - 329.3 ps (193.5 at the tile pins)
+     - 491.4 ps (270.2 at the tile pins)
+     - 308.4 ps (172.6 at the tile pins)
    * - ``clk`` at the SRAM's clock pin
      -
      -
-     - 540.7 ps
-     - 334.1 ps
+     - 517.3 ps
+     - 315.1 ps
    * - ``cfg_clk``, 87 registers
      - 10 ns, 10 ns
      - 30 ps, 8 ps
-     - 122.0 ps, 121.2 to 122.9
-     - 76.4 ps, 75.7 to 77.0
+     - 146.9 ps, 145.4 to 148.0
+     - 92.7 ps, 91.5 to 93.4
 
 Both resets are active low and asynchronous. Each enters a two-flop
 synchronizer in its own clock domain, and every register resets
