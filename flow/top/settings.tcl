@@ -104,7 +104,7 @@ set sram_stripe_pitch 2.7
 set m6_width 0.288
 set m6_pitch 10.8
 # The sign-off analysis takes each tile's current at the mid-point of each
-# of its M5 stripes. A pair of the widest M6 straps (VDD under, VSS over)
+# of its M5 stripes. A pair of the widest M6 straps (VSS under, VDD over)
 # runs through the middle of each tile row, so that current meets an M6
 # strap within 0.3 um; with the 10.8 um pitch straps alone it crossed
 # 2.3 um of M5 and gathered on one 0.288 um strap.
