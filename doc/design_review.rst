@@ -179,7 +179,7 @@ test or run in this repository that covers it. Test names are the testbench's ru
        run.
      - high
      - The projection is gone. The section quotes both rails of the
-       centre-strap run (runs/top-power-grid) beside the estimate. Its
+       centre-strap run (Runs, Top power grid) beside the estimate. Its
        figure is the worst node of each rail, the tiles' pins and the
        top's own cells alike.
      - sign-off ``ir`` on the top, centre-strap run

@@ -201,8 +201,8 @@ straps alone, that current crossed 2.3 um of the 0.12 um stripe and then
 gathered on the one 0.288 um M6 strap nearest the tile's middle, which
 carried 10.2 of the tile's 18.8 mA to four M7 straps. That path lost
 about 16 mV, and the analysis read 21.0 mV on VDD and 23.3 mV on VSS
-(3.00% and 3.33%, closure run). So a pair of the widest M6 straps, VDD
-below and VSS above with 0.096 um between them, runs across the die
+(3.00% and 3.33%, closure run). So a pair of the widest M6 straps, VSS
+below and VDD above with 0.096 um between them, runs across the die
 through the middle of each tile row, with strap centres at y = 85.648 and
 86.288 um and at 308.452 and 309.092 um. Each stripe's mid-point then
 lies 0.32 um from a strap nearly twice as wide (1.89 times).
@@ -210,18 +210,18 @@ lies 0.32 um from a strap nearly twice as wide (1.89 times).
 The nearest 0.288 um straps lie at y = 83.7 and 89.1 um and at 305.1 and
 310.5 um, so none overlaps a pair, and the closest edges (309.364 and
 310.356 um) are 0.99 um apart. The DRC and LVS checks of the centre-strap
-run (runs/top-power-grid) judge the spacing and the nets. The tile's
+run (Runs, Top power grid) judge the spacing and the nets. The tile's
 signal pins all lie on its south edge, the pairs pass clear of the SRAM,
 and no top-level pin lies on M6 within 1.2 um of either pair in the
 routed layout. The pairs take about 44 of the die's 6,170 M6 tracks
 (0.064 um pitch).
 
 Before the layout was rebuilt, we estimated both grids with the open power
-analysis on the floorplan (recorded with commit 33b24d8), with each tile
+analysis on the floorplan, with each tile
 at 13.167 mW loaded at its stripes' mid-points, the kit's sheet
 resistances and the configuration's feed points. The sign-off figures are
 each rail's worst node, from the closure run and from the centre-strap run
-(runs/top-power-grid):
+(Runs, Top power grid):
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +239,8 @@ each rail's worst node, from the closure run and from the centre-strap run
    * - with the centre pairs
      - 7.9 mV
      - 7.3 mV
-     - @IR_VDD@
-     - @IR_VSS@
+     - 12.0 mV (1.71%)
+     - 11.2 mV (1.61%)
    * - with the centre pairs, M7 every 10.8 um
      - 4.8 mV
      - 4.4 mV
@@ -248,7 +248,8 @@ each rail's worst node, from the closure run and from the centre-strap run
      - not built
 
 The estimate read 0.82 and 0.85 of the sign-off figures without the
-pairs. Denser M7 would take tracks from the top's signals and was left out.
+pairs and 0.66 and 0.65 with them, so it ranks grids but does not replace
+the sign-off analysis. Denser M7 would take tracks from the top's signals and was left out.
 
 The top's own cells sit on M1 and M2 rails with M5 stripes every 5.4 um,
 as in the tile, at a fifth of its current density. Their drop below M6 is

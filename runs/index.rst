@@ -141,6 +141,17 @@ clocks are still ideal. Records of the runs follow the table.
      - 0
      - 222,893 (top, tiles included)
      - 46,620 and 35,369 (synthesis)
+   * - top-power-grid (centre straps)
+     - top
+     - 33b24d8
+     - top rebuilt in the closure run's clean clone, full sign-off of the top
+     - +57.8 (sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 42 tracks
+     - 0
+     - 222,584 (tiles included)
+     - 35,369 (synthesis)
 
 .. toctree::
 

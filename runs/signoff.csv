@@ -3,21 +3,21 @@ tagger,bench_interval,50
 tagger,bench_lanes,24
 tagger,bench_latency,271
 tagger,bench_min_latency,271
-tagger,cell_area_um2,8900.61
+tagger,cell_area_um2,8591.91
 tagger,core_area_um2,311639
 tagger,die_area_um2,311639
 tagger,excepted_endpoints,1501
 tagger,exceptions,26
-tagger,hold_slack_ns,0.009137
+tagger,hold_slack_ns,0.008993
 tagger,interval_lane_product,1176
 tagger,latency_spread_cycles,0
 tagger,max_delays_ns,1
 tagger,period_ns,1
-tagger,power_mw,232.456
-tagger,setup_slack_ns,0.039428
+tagger,power_mw,232.025
+tagger,setup_slack_ns,0.057752
 tagger,synth_cells,35369
 tagger,timed_endpoints,74739
-tagger,wire_length_um,1.26273e+06
+tagger,wire_length_um,1.26551e+06
 tagger_tile,bench_interval,50
 tagger_tile,bench_lanes,24
 tagger_tile,bench_latency,271

@@ -109,3 +109,83 @@ in ``make signoff-own`` as the own check. The clock insertion rose by
 
 Not run here: DRC, LVS and timing of this layout, which the clean
 sign-off run covers.
+
+Centre straps
+-------------
+
+Commit 33b24d8 adds a pair of 0.544 um M6 straps, VSS at y = 85.648 and
+308.452 um and VDD 0.64 um above each, across the die through the middle
+of each tile row, where the analysis takes each stripe's current. Nothing
+else in the grid changed, and the feed points are the same.
+
+Before the layout was rebuilt, both grids were estimated with the open
+power analysis on the floorplan database: each tile at 13.167 mW, its
+current at the mid-point of each M5 stripe, the kit's sheet resistances
+and the configuration's feed points as pins. The estimate ran in about
+two minutes a net, against about 14 minutes a net in the sign-off
+command, and read 17.2 / 19.8 mV on the old grid and 7.9 / 7.3 mV with
+the pairs. It read low on both, by a fifth on the old grid and by a third
+on the new one, so it served to rank the choices and not to sign off.
+The estimate's scripts were not kept in the project.
+
+The top was then rebuilt from its floorplan and signed off in the clean
+clone of the closure run, at 33b24d8, with the tile's closure sign-off run
+(PASS, same tile layout) in place. The sign-off ir lines:
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 1.20e-02 V   Percentage drop  : 1.71 %
+   VSS  Worstcase IR drop: 1.12e-02 V   Percentage drop  : 1.61 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0.288 um M6 straps only (closure run)
+     - With the centre straps
+   * - VDD worst, at a tile's pins
+     - 21.0 mV (3.00%), ``u_tile_15``
+     - 12.0 mV (1.71%), ``u_tile_14``
+   * - VSS worst, at a tile's pins
+     - 23.3 mV (3.33%), ``u_tile_6``
+     - 11.2 mV (1.61%), ``u_tile_14``
+   * - Worst of the top's own cells (the SRAM)
+     - 7.8 mV VDD, 7.5 mV VSS
+     - 7.3 mV VDD, 7.5 mV VSS
+   * - Average drop
+     - 1.08 mV VDD, 1.07 mV VSS
+     - 1.08 mV VDD, 1.06 mV VSS
+   * - Sign-off setup and hold (worst corner and mode)
+     - +39.4 ps, +9.1 ps
+     - +57.8 ps, +9.0 ps (hold at FF)
+   * - Flow setup at SS and hold at FF after the ECO
+     - +29.9 ps, +9.2 ps
+     - +48.3 ps, +10.0 ps
+   * - Flat timing (own check): setup SS, hold SS and FF
+     - +29.9, +25.7, +8.8 ps
+     - +44.0, +23.3, +8.8 ps
+   * - Global route overflow
+     - 31 tracks
+     - 42 tracks
+   * - Signal wire length (sign-off)
+     - 1,262,730 um
+     - 1,265,510 um
+   * - Power (sign-off)
+     - 232.5 mW
+     - 232.0 mW
+
+The worst point moved to ``u_tile_14``, the north row's east end. The
+current file shows the VDD pair taking only 85 uA from the stripe at
+x = 742.884 um there, and the 0.288 um strap 1.7 um above it 276 uA. Why
+the pair takes so little at that end was not looked into. Denser M7 over
+the tiles would lower the drop further (4.8 / 4.4 mV in the estimate),
+at the cost of M7 tracks, and was not needed.
+
+The rest of that run passed as well: SIGNOFF PASS for the top with 28
+checks (DRC and LVS included), in 9,978 s after a 5.6 minute rebuild of
+the top's layout, and ``make signoff-own`` 18 of 18 beside it. The
+output is in runs/signoff-tagger.txt. This was not one ``make signoff``:
+the tile's run was the closure run's, from the same clone, and the tile's
+layout had not changed since. Clock insertion at SS fell back from 605.6
+to 581.5 ps at the latest register in the flow's report; we did not look
+into either change.

@@ -18,12 +18,16 @@ The specification is in doc/ (start at the Jet tagger specification page,
 ## Targets and measured results
 
 Both levels are routed to GDS by one `make signoff` from a clean
-checkout, and each has been through a full sign-off run. Figures below
-come from that run, at commit 4b434a6 (runs/closure-run), unless a
-run is named; the top's layout is that of the new power grid
-(runs/top-power-grid). The design is **not signed off**: the tile's run
-gives SIGNOFF PASS (26 checks); the top's run gives SIGNOFF FAIL (26 checks pass), failing the levels check only because it ran beside the tile's run (it passes when run after it, and make signoff now runs them in turn) and open on the static IR drop at the tiles' pins. The IR drop stands pending as a fault of the
-analysis (see below).
+checkout, and each has passed a full sign-off run. The tile's figures
+come from the closure run at commit 4b434a6 (runs/closure-run), whose
+tile's sign-off gives SIGNOFF PASS (26 checks). The top's come from the
+centre-strap run at 33b24d8 (runs/top-power-grid): in the same clean
+clone, the top was rebuilt with a pair of wide M6 straps through the
+middle of each tile row and its sign-off run gives SIGNOFF PASS (28
+checks, static IR drop 1.71% and 1.61% against 2%), with `make
+signoff-own` passing 18 of 18 beside it. The tile's layout is the same in
+both. What is still missing is one `make signoff` call that gives both
+verdicts in turn, and the release run (see Release).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -31,20 +35,20 @@ analysis (see below).
 | Interval at 24 lanes | one jet every 50 cycles | 50 (all jets accepted at spacing 50) | sign-off bench, closure run |
 | Lanes | 16 to 28 | 24 (three jets per 150 ns slot need an interval of 50 or less) | runs/schedule-lanes |
 | Tile cells | 26,000 planned, ceiling 52,000 | 46,620 after synthesis, 51,711 routed | closure run |
-| Top's own cells | 16,000 planned, ceiling 32,000 | 35,369 after synthesis, 62,310 routed | closure run |
+| Top's own cells | 16,000 planned, ceiling 32,000 | 35,369 after synthesis, 59,221 placed after routing (no tap, fill or decap) | centre-strap run |
 | Tile setup and hold, SS and FF, 5% OCV | 1.0 GHz, hold 0 or more | +50.4 ps setup, +8.8 ps hold (sign-off) | closure run |
-| Top setup and hold | 1.0 GHz, hold at SS and FF | +39.4 ps setup, +9.1 ps hold (sign-off, all corners and both modes) | closure run |
-| Flat top with tiles | same targets | +29.9 ps setup SS, +25.7 ps hold SS, +8.8 ps hold FF, both modes | `make signoff-own`, closure run |
+| Top setup and hold | 1.0 GHz, hold at SS and FF | +57.8 ps setup, +9.0 ps hold (sign-off, all corners and both modes) | centre-strap run |
+| Flat top with tiles | same targets | +44.0 ps setup SS, +23.3 ps hold SS, +8.8 ps hold FF, both modes | `make signoff-own`, centre-strap run |
 | Tile clock tree | skew and clock-pin slew (60 ps) | own script: 14.1 ps skew, 46.7 ps slew at SS | `make signoff-own` |
-| Top clock | skew at the port registers | clk spread 50.6 ps over all 159,521 register clock pins (flat, SS) | `make signoff-own` |
-| Static IR drop | 1% in the tile, 2% at the top | tile 0.25% VDD, 0.29% VSS; top 3.00% VDD, 3.33% VSS at the tiles' pins (analysis fault, pending), 1.07% at the top's own cells; grid budget 0.73% VDD, 0.87% VSS | closure run, runs/top-power-grid |
-| Power | | tile 13.17 mW; top 232.5 mW with the tiles and the SRAM's 3 mW | closure run |
+| Top clock | skew at the port registers | clk spread 52.4 ps over all 159,521 register clock pins (flat, SS) | `make signoff-own`, centre-strap run |
+| Static IR drop | 1% in the tile, 2% at the top | tile 0.25% VDD, 0.29% VSS (closure run); top 1.71% VDD, 1.61% VSS at the tiles' pins, 1.07% at the top's own cells (centre-strap run); grid budget 0.73% VDD, 0.87% VSS | closure run, centre-strap run |
+| Power | | tile 13.17 mW (closure run); top 232.0 mW with the tiles and the SRAM's 3 mW (centre-strap run) | closure run, centre-strap run |
 | SLVT share | at most 25% | tile 7.0%, top 0% | `make signoff-own` |
 | Tile outline | 2:1 at 58%, at most 13,300 um2 | 81.432 x 162.864 um (13,262 um2), 58.1% at floorplan | `make signoff-own` |
 | Top outline | 2:1, channels at most 12 um, at most 311,700 um2 | 789.48 x 394.74 um (311,639 um2), channels 6.048 um | `make signoff-own` |
-| DRC, LVS, equivalence | kit deck, no open or short | tile pass; top pass (DRC, LVS, equivalence with macros) | closure run |
-| Mutants | at least 85%, control at least 70% | tile 93.3% and 80% control; top 86.7% and 85% control | closure run |
-| Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | closure run |
+| DRC, LVS, equivalence | kit deck, no open or short | tile pass (closure run); top pass (DRC, LVS, equivalence with macros, centre-strap run) | closure run, centre-strap run |
+| Mutants | at least 85%, control at least 70% | tile 93.3% and 80% control (closure run); top 86.7% and 85% control (centre-strap run) | closure run, centre-strap run |
+| Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | closure run, centre-strap run |
 
 ## What is closed and what is open
 
@@ -66,19 +70,21 @@ needs a reason from a report, a review or a failing test.
 
 Open:
 
-- The top's static IR drop reads 3.00% on VDD and 3.33% on VSS at the
-  tiles' pins against 2%. The sign-off analysis takes each tile's current
-  at the mid-point of each of its M5 supply stripes, so it runs through
-  2.3 um of thin stripe and one via before it reaches the top's grid;
-  the tile's cells draw it along the whole stripe. This stands in
-  signoff/pending as a 'tool:' row, and the grid budget of `make
-  signoff-own` (0.73% and 0.87%, with the tile's current spread along its
-  stripes) stands in for it. The top's own cells read at most 1.07% in
-  the sign-off analysis.
-- The top's levels check failed in the closure run because the top's
-  run started while the tile's was still running. Run after it
-  (`signoff run signoff/tagger.toml --only levels`) it passes; `make
-  signoff` now runs the two in turn, which has not yet been run whole.
+- One `make signoff` from a clean clone that runs both levels in turn
+  has not been run whole. The closure run ran the two sign-off runs side
+  by side, and the top's levels check failed there only for that reason;
+  the centre-strap run then signed off the top in the same clone, after
+  the tile's run had finished. The thread counts and the order are now in
+  `make signoff`, which takes about four and a half hours.
+- The tile's power is stated in the top's configuration (13.167 mW) and
+  checked against the tile's run by `make signoff`. With the runs in turn
+  the command's default (the tile's own run) would serve, so the figure
+  can go once one `make signoff` has run whole.
+- The sign-off analysis measures the static drop at the typical corner
+  (0.7 V), its default, while the specification's targets hold at SS
+  (0.63 V, 100 C). At SS the drop in percent is about 1.06 times as large
+  by arithmetic (Floorplan, Power grid), which keeps the top under 2%; it
+  was not measured.
 - Mutant survivors: seven at the top and six in the tile, each listed in
   tb/README.rst with the reason no port shows it, worked out from the RTL
   and the schedule rather than proved.
@@ -87,10 +93,11 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made. The sign-off command's release run
-(`--release`) refuses any open item, and the top's IR row is open, so
-1.0 is not signed off; the release run has not been run. The hand-off
-views build from the closure run's layouts with `make handoff`.
+Release 1.0 has not been made. Both levels now pass their sign-off runs
+with no pending item, but the release runs (`--release`, which apply the
+release bars) follow one whole `make signoff` and have not been run. The
+hand-off views build from the current layouts (the closure run's tile and
+the centre-strap run's top) with `make handoff`.
 
 ## Using it
 
@@ -112,7 +119,7 @@ with its floorplan and scan check, proves the tile's netlists equal to
 the RTL, runs the early sign-off of the placed tile, and places the top
 against the placed tile's views with its own checks and early sign-off.
 `CI_THREADS` (15 by default) is shared out between the two sign-off
-runs; the flow uses 8. A clean clone took 25.6 minutes at CI_THREADS=6 beside a full sign-off run (9 of 9 steps pass); unloaded at 15 threads it is expected near 17 minutes but has not been measured.
+runs; the flow uses 8. A clean clone at 0d06033 took 15.6 minutes (933 s) at 15 threads on an otherwise idle machine, and one at 09b5d52 took 52 minutes at CI_THREADS=5 beside a sign-off run (9 of 9 steps pass in both).
 
 The sign-off of the whole design, outside CI:
 
@@ -120,8 +127,8 @@ The sign-off of the whole design, outside CI:
 
 It builds both levels from the checkout to GDS (the tile, then the top
 against the tile's routed views, with the top's ECO stage), runs the
-sign-off command on the tile with the project's own measurements (`make
-signoff-own`) beside the sign-off of the top, then the pictures, and
+sign-off command on the tile, then on the top with the project's own
+measurements (`make signoff-own`) beside it, then the pictures, and
 fails if any step fails, a verdict is not SIGNOFF PASS, or the tile's
 run reads more power than the top's configuration counts for a tile. Its
 layout steps take about fifteen minutes on 8 threads; the top's sign-off
@@ -145,7 +152,7 @@ your own before a long run.
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts and make includes by level |
 | tools/ | everything that names a particular tool |
-| signoff/ | sign-off configurations, locked limits and pending items |
+| signoff/ | sign-off configurations and locked limits (signoff/pending would list pending items; there are none now) |
 | designs/ | design descriptions for the sign-off command |
 | doc/ | specification, floorplan, design review |
 | runs/ | run table and run records |
