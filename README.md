@@ -119,7 +119,7 @@ with its floorplan and scan check, proves the tile's netlists equal to
 the RTL, runs the early sign-off of the placed tile, and places the top
 against the placed tile's views with its own checks and early sign-off.
 `CI_THREADS` (15 by default) is shared out between the two sign-off
-runs; the flow uses 8. A clean clone at 0d06033 took 15.6 minutes (933 s) at 15 threads on an otherwise idle machine, and one at 09b5d52 took 52 minutes at CI_THREADS=5 beside a sign-off run (9 of 9 steps pass in both).
+runs; the flow uses 8. A clean clone at e7bf1dc took 14.3 minutes at 15 threads on an otherwise idle machine (9 of 9 steps pass); the longest group is the top's bench, coverage and mutants run (854 s).
 
 The sign-off of the whole design, outside CI:
 
