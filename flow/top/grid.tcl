@@ -13,18 +13,11 @@ add_pdn_stripe -grid top -layer M5 -width $stripe_width \
   -spacing $stripe_spacing -pitch $stripe_pitch -offset $stripe_offset
 add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
-# A VDD and VSS pair of the widest M6 through the middle of each tile row,
+# A VSS and VDD pair of the widest M6 through the middle of each tile row,
 # where the sign-off analysis takes each tile's current from its stripes
-set middles [lsort -integer -unique [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tile_master} continue
-  set box [$inst getBBox]
-  expr {([$box yMin] + [$box yMax]) / 2}
-}]]
-if {[llength $middles] != 2} { error "tile rows' middles at [lmap y $middles {um $y}] um, not two" }
-set centre_pitch [expr {[lindex $middles 1] - [lindex $middles 0]}]
-set centre_offset [expr {[lindex $middles 0] - ([dbu $centre_width] + [dbu $centre_spacing]) / 2}]
+set centre_offset [expr {$m + $h / 2 - ([dbu $centre_width] + [dbu $centre_spacing]) / 2}]
 add_pdn_stripe -grid top -layer M6 -width $centre_width -spacing $centre_spacing \
-  -pitch [um $centre_pitch] -offset [um $centre_offset]
+  -pitch [um [expr {$h + $S}]] -offset [um $centre_offset]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [expr {$mesh_spacing / 2}]
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
