@@ -141,6 +141,17 @@ clocks are still ideal. Records of the runs follow the table.
      - 0
      - 222,893 (top, tiles included)
      - 46,620 and 35,369 (synthesis)
+   * - top-power-grid (IR check again)
+     - top
+     - 0d06033
+     - sign-off IR check alone on the closure layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - top-power-grid (centre straps)
      - top
      - 33b24d8

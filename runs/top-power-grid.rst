@@ -113,6 +113,17 @@ sign-off run covers.
 Centre straps
 -------------
 
+First the IR check alone ran again on the closure layout with the same
+sign-off version (``signoff run signoff/tagger.toml -j 4 --only ir``,
+3,346 s), to see whether the command's model had changed. It had not:
+
+.. code-block:: text
+
+   fail drop/VDD: 3.0041 % (at most 2), 21 mV at u_tile_15 (742.884, 85.988)
+   fail drop/VSS: 3.332 % (at most 2), 23.3 mV at u_tile_6 (43.716, 308.738)
+
+So the grid was changed to meet the analysis as it is.
+
 Commit 33b24d8 adds a pair of 0.544 um M6 straps, VSS at y = 85.648 and
 308.452 um and VDD 0.64 um above each, across the die through the middle
 of each tile row, where the analysis takes each stripe's current. Nothing
