@@ -6,6 +6,10 @@ The tagger reaches the chip as one hardened macro, ``tagger``, of 789.48 x
 two of them, one per event stream. These notes give what the chip team
 needs to place, connect, time and test it. Figures come from the routed
 layouts of the closure run (Runs, Closure run) unless a run is named.
+Release 1.0 (Runs, Release 1.0) has the same tile layout and the
+centre-strap top (Runs, Top power grid) byte for byte in its DEFs, so
+the figures of those runs stand for it; its hand-off views were built by
+``make handoff`` from the release run's layouts.
 
 Hand-off views
 --------------

@@ -164,6 +164,18 @@ clocks are still ideal. Records of the runs follow the table.
      - 222,584 (tiles included)
      - 35,369 (synthesis)
 
+   * - release-1.0
+     - both
+     - 4dca57c
+     - clean clone to GDS, release sign-off of both levels, hand-off views
+     - +50.4 tile, +57.8 top (sign-off)
+     - 0
+     - +8.8 tile, +9.0 top (FF, sign-off)
+     - 42 tracks (top)
+     - 0
+     - 222,584 (top, tiles included)
+     - 46,620 and 35,369 (synthesis)
+
 .. toctree::
 
    schedule-lanes
@@ -177,3 +189,4 @@ clocks are still ideal. Records of the runs follow the table.
    cloning-record
    top-power-grid
    closure-run
+   release-1.0
