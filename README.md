@@ -26,7 +26,7 @@ drew the pictures; `make handoff` then built the hand-off views in the
 same clone. Both layouts are byte for byte those of the closure run's
 tile and the centre-strap run's top (runs/closure-run,
 runs/top-power-grid), whose recorded figures the release run's record
-check compared within 2%.
+check compared within the command's tolerances (2% of most figures).
 
 | Target | Specification | Measured (release run unless named) |
 | --- | --- | --- |
