@@ -134,7 +134,6 @@ signoff:
 	wait; \
 	cat build/signoff_tagger_tile.log build/signoff_own.log build/signoff_tagger.log; \
 	tail -1 build/signoff_tagger_tile.log | grep -q "^SIGNOFF PASS" || status=1; \
-	python3 scripts/tile_power.py --log build/signoff_tagger_tile.log --config signoff/tagger.toml || status=1; \
 	tail -1 build/signoff_tagger.log | grep -q "^SIGNOFF PASS" || status=1; \
 	grep -qx 0 build/signoff_own.status || status=1; \
 	$(MAKE) --no-print-directory pictures-routed || status=1; \

@@ -14,6 +14,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+# static drop and power judged at the specification's corner
+corner = "SS"
 macro_mw.fakeram7_64x256 = 3.0
 
 # clocks by mode

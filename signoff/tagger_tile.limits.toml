@@ -10,6 +10,10 @@ cells = 52000
 # 3% static drop per rail, shared as 1% in the tile and 2% at the top
 ir_drop_pct = 1.0
 
+[power]
+# static drop and power judged at the specification's corner
+corner = "SS"
+
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
