@@ -40,6 +40,24 @@ function-top:
 function-tile:
 	signoff run signoff/tagger_tile.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci_tile
 
+# The DROPS counters up to saturation (Interface, Status registers). The
+# run takes about 437,000 clk cycles, too long for the sign-off's bench
+# list, so it runs in the simulator here. The bench reports a failed check
+# in its last line and not in its exit code, so that line decides.
+SATURATE_BUILD := build/saturate
+SATURATE_FILES = $(PYTHON) -c 'import json; design = json.load(open("designs/tagger.json")); \
+  print("\n".join(design["files"] + ["tb/models/fakeram7_64x256.sv", "tb/cells/icg_model.sv"] + design["bench"]["files"]))'
+
+.PHONY: bench-saturate
+bench-saturate:
+	@mkdir -p $(SATURATE_BUILD)
+	@$(SATURATE_FILES) > $(SATURATE_BUILD)/files.f
+	@status=0; timeout 1800 $(SIMULATE) -f $(SATURATE_BUILD)/files.f --top tagger_tb +test=saturate \
+	  > $(SATURATE_BUILD)/run.log 2>&1 || status=$$?; \
+	grep -E '^(run |ERROR|FAIL|[0-9]+ jets|BENCH)' $(SATURATE_BUILD)/run.log; \
+	test $$status = 0 || { echo "saturate run: simulator exit $$status, see $(SATURATE_BUILD)/run.log"; exit 1; }; \
+	test "$$(tail -1 $(SATURATE_BUILD)/run.log)" = "BENCH PASS" || { echo "saturate run: no BENCH PASS"; exit 1; }
+
 # CI_THREADS is the count for the whole of CI. The top's function run gets
 # two thirds, because its mutant runs come last and set the length of CI.
 # The flow keeps THREADS, the count that make signoff places with.
@@ -52,5 +70,5 @@ CI_TOP_THREADS := $(shell echo $$(($(CI_THREADS) - $(CI_TILE_THREADS))))
 # placement are checked against the placed tile's views.
 ci:
 	@TOP_TILE_VIEWS=placed scripts/run_steps.sh THREADS=$(CI_TOP_THREADS) function-top + \
-	  model-check schedule-check THREADS=$(CI_TILE_THREADS) function-tile + \
+	  model-check schedule-check bench-saturate THREADS=$(CI_TILE_THREADS) function-tile + \
 	  tile-check tile-eqcheck tile-early top-check top-early
