@@ -2,6 +2,8 @@
 # equivalence.sh TOP WORK_DIR STAGES_DIR synth|placed NETLIST_OR_ODB RTL..
 # Proves a synthesized netlist, or a placed database with scan_en held at 0
 # and the scan outputs taken off, equal to the RTL. Only a proof passes.
+# CLOCKS (default clk) and BLACK_BOXES (module names) in the environment
+# serve a design with several clocks or with macros.
 set -e
 top=$1 work=$2 stages=$3 kind=$4 design=$5
 shift 5
@@ -22,6 +24,7 @@ work=$(realpath "$work")
 rm -rf "$work/in" "$work/report.json"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
+clocks=${CLOCKS:-clk}
 
 remove=""
 constants=""
@@ -39,7 +42,16 @@ case $kind in
 esac
 
 gatesyn ref --top "$top" $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) $remove \
+  $(for box in $BLACK_BOXES; do printf -- '--blackbox %s ' "$box"; done) \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" 2> "$work/ref.log"
+
+# The stages name the boxes but hold no module for them, and the checker
+# drops stages that it cannot read, so each copy gets the boxes' ports.
+if [ -n "$BLACK_BOXES" ]; then
+  for stage in "$work"/in/stages/*.v; do
+    cat "$work/in/ref.v.boxes" >> "$stage"
+  done
+fi
 
 # An x, an undriven net or a full or parallel case in the RTL lets any value
 # pass there; with none of them the netlist must match every value.
@@ -62,7 +74,12 @@ fi
   echo "mode: replace"
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
-  echo "clock: ['clk']"
+  printf "clock: ["
+  printf "'%s', " $clocks | sed 's/, $//'
+  echo "]"
+  # Several clocks need the control rule off, which leaves glitches and
+  # crossings between them unchecked.
+  [ "$(echo $clocks | wc -w)" -gt 1 ] && echo "control_rule: off"
   echo "hints: ['in/stages']"
   [ -n "$constants" ] && echo "$constants"
   echo "budget_wall_s: 3600"
