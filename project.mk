@@ -71,4 +71,4 @@ CI_TOP_THREADS := $(shell echo $$(($(CI_THREADS) - $(CI_TILE_THREADS))))
 ci:
 	@TOP_TILE_VIEWS=placed scripts/run_steps.sh THREADS=$(CI_TOP_THREADS) function-top + \
 	  model-check schedule-check bench-saturate THREADS=$(CI_TILE_THREADS) function-tile + \
-	  tile-check tile-eqcheck tile-early top-check top-early
+	  tile-check tile-eqcheck tile-early top-check top-early top-eqcheck

@@ -89,6 +89,8 @@ signoff-own:
 	@$(OWN_CHECK) --name "scan shift, tile" --figure '^scan shift' --log $(OWN_LOGS)/scan_tile.log '$(OWN_SCAN_TILE)'; \
 	$(OWN_CHECK) --name "scan shift, top" --figure '^scan shift' --log $(OWN_LOGS)/scan_top.log '$(OWN_SCAN_TOP)'; \
 	$(OWN_CHECK) --name "reset from X" --figure '^reset from X' --log $(OWN_LOGS)/reset_x.log '$(OWN_RESET)'; \
+	$(OWN_CHECK) --name "equivalence, top" --figure 'Verdict: ' --log $(OWN_LOGS)/eqcheck_top.log \
+	  '$(MAKE) --no-print-directory -o top-place top-eqcheck'; \
 	$(OWN_CHECK) --name "DROPS saturation" --figure '^[0-9]+ jets started' --log $(OWN_LOGS)/saturate.log \
 	  '$(MAKE) --no-print-directory bench-saturate'; \
 	$(OWN_CHECK) --name "SLVT share, tile" --figure 'SLVT' --log $(OWN_LOGS)/slvt_tile.log '$(OWN_SLVT_TILE)'; \

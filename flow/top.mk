@@ -97,6 +97,18 @@ top-check: top-place
 top-early: top-place
 	signoff run signoff/tagger.toml -j $(THREADS) --early $(TOP_BUILD)/3_place.def --out build/signoff/top_early
 
+# The tile and the SRAM are compared at their pins, with their ports taken
+# from the tile's RTL and the SRAM's simulation model.
+TOP_EQCHECK_RTL := $(TOP_RTL) rtl/tagger_tile.sv tb/models/fakeram7_64x256.sv
+TOP_EQCHECK_ENV := CLOCKS="clk cfg_clk" BLACK_BOXES="tagger_tile fakeram7_64x256"
+
+.PHONY: top-eqcheck
+top-eqcheck: top-place
+	$(TOP_EQCHECK_ENV) $(EQUIVALENCE) $(TOP) $(TOP_BUILD)/equivalence/synth $(TOP_REPORTS)/synth/stages synth \
+	  $(TOP_BUILD)/1_synth.v $(TOP_EQCHECK_RTL)
+	$(TOP_EQCHECK_ENV) $(EQUIVALENCE) $(TOP) $(TOP_BUILD)/equivalence/placed $(TOP_REPORTS)/synth/stages placed \
+	  $(TOP_BUILD)/3_place.odb $(TOP_EQCHECK_RTL)
+
 # Pictures of the placed tile and top, drawn by OpenROAD from the DEF
 pictures: top-place
 	@mkdir -p build/pictures
