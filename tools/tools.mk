@@ -31,3 +31,7 @@ CTS_OPTIONS = -max_skew 30
 # Layout tool settings beyond OpenROAD's for the top's back end, sourced by
 # its stage scripts (LAYOUT_SETTINGS in their environment)
 TOP_LAYOUT_SETTINGS = tools/hooks/top_layout.tcl
+
+# A random start state of the tagger's registers and memories in the
+# simulator, as Verilator's +verilator+rand+reset+2 gives in the sign-off bench
+SIMULATE_RANDOM_START = --two-state=random:2 --two-state-module tagger
