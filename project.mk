@@ -40,23 +40,33 @@ function-top:
 function-tile:
 	signoff run signoff/tagger_tile.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci_tile
 
-# The DROPS counters up to saturation (Interface, Status registers). The
-# run takes about 437,000 clk cycles, too long for the sign-off's bench
-# list, so it runs in the simulator here. The bench reports a failed check
-# in its last line and not in its exit code, so that line decides.
-SATURATE_BUILD := build/saturate
-SATURATE_FILES = $(PYTHON) -c 'import json; design = json.load(open("designs/tagger.json")); \
+# Bench runs outside the sign-off's list, which is kept under 40 s in all
+# because gate-level simulation and the mutants repeat it: the DROPS
+# counters up to saturation (Interface, Status registers; 436,880 clk
+# cycles) and the resets in register transfers (Interface, Resets; 92,510
+# to 115,890 cycles each), 27 s together in Verilator. They run in the
+# simulator, one target each. The bench reports a failed check in its last
+# line and not in its exit code, so that line decides.
+BENCH_OWN_BUILD := build/bench_own
+BENCH_OWN_RUNS := saturate reset_core_xfer reset_both_xfer reset_both_xfer_random
+BENCH_OWN_FILES = $(PYTHON) -c 'import json; design = json.load(open("designs/tagger.json")); \
   print("\n".join(design["files"] + ["tb/models/fakeram7_64x256.sv", "tb/cells/icg_model.sv"] + design["bench"]["files"]))'
+bench_args_saturate := +test=saturate
+bench_args_reset_core_xfer := +test=reset_core_xfer
+bench_args_reset_both_xfer := +test=reset_both_xfer
+bench_args_reset_both_xfer_random := $(SIMULATE_RANDOM_START) +test=reset_both_xfer +seed=2
 
-.PHONY: bench-saturate
-bench-saturate:
-	@mkdir -p $(SATURATE_BUILD)
-	@$(SATURATE_FILES) > $(SATURATE_BUILD)/files.f
-	@status=0; timeout 1800 $(SIMULATE) -f $(SATURATE_BUILD)/files.f --top tagger_tb +test=saturate \
-	  > $(SATURATE_BUILD)/run.log 2>&1 || status=$$?; \
-	grep -E '^(run |ERROR|FAIL|[0-9]+ jets|BENCH)' $(SATURATE_BUILD)/run.log; \
-	test $$status = 0 || { echo "saturate run: simulator exit $$status, see $(SATURATE_BUILD)/run.log"; exit 1; }; \
-	test "$$(tail -1 $(SATURATE_BUILD)/run.log)" = "BENCH PASS" || { echo "saturate run: no BENCH PASS"; exit 1; }
+.PHONY: bench-own $(addprefix bench-,$(BENCH_OWN_RUNS))
+bench-own: $(addprefix bench-,$(BENCH_OWN_RUNS))
+
+$(addprefix bench-,$(BENCH_OWN_RUNS)): bench-%:
+	@mkdir -p $(BENCH_OWN_BUILD)/$*
+	@$(BENCH_OWN_FILES) > $(BENCH_OWN_BUILD)/$*/files.f
+	@status=0; timeout 1800 $(SIMULATE) -f $(BENCH_OWN_BUILD)/$*/files.f --top tagger_tb $(bench_args_$*) \
+	  > $(BENCH_OWN_BUILD)/$*/run.log 2>&1 || status=$$?; \
+	grep -E '^(run |ERROR|FAIL|[0-9]+ jets|BENCH)' $(BENCH_OWN_BUILD)/$*/run.log; \
+	test $$status = 0 || { echo "$* run: simulator exit $$status, see $(BENCH_OWN_BUILD)/$*/run.log"; exit 1; }; \
+	test "$$(tail -1 $(BENCH_OWN_BUILD)/$*/run.log)" = "BENCH PASS" || { echo "$* run: no BENCH PASS"; exit 1; }
 
 # CI_THREADS is the count for the whole of CI. The top's function run gets
 # two thirds, because its mutant runs come last and set the length of CI.
@@ -70,5 +80,5 @@ CI_TOP_THREADS := $(shell echo $$(($(CI_THREADS) - $(CI_TILE_THREADS))))
 # placement are checked against the placed tile's views.
 ci:
 	@TOP_TILE_VIEWS=placed scripts/run_steps.sh THREADS=$(CI_TOP_THREADS) function-top + \
-	  model-check schedule-check bench-saturate THREADS=$(CI_TILE_THREADS) function-tile + \
+	  model-check schedule-check bench-own THREADS=$(CI_TILE_THREADS) function-tile + \
 	  tile-check tile-eqcheck tile-early top-check top-early top-eqcheck

@@ -7,7 +7,8 @@ second reading of the plan added R2-1 to R2-3. The power grid was
 redesigned after the first full pass, and a reader given only the
 specification and the new Power grid section added PG-1 to PG-6. A second
 review of the Power grid section, given the specification and the revised
-section with the centre straps, added PG-7 to PG-19. Every row names the
+section with the centre straps, added PG-7 to PG-19. The testbench's
+sweeps of resets across register transfers added RST-1. Every row names the
 test or run in this repository that covers it. Test names are the testbench's runs
 (``+test=NAME``) and the schedule generator's proof.
 
@@ -307,3 +308,20 @@ test or run in this repository that covers it. Test names are the testbench's ru
        grid (11.0% and 13.6%).
      - Floorplan, Power grid; Runs, Closure run, First full pass and Top
        power grid
+   * - RST-1
+     - A master that holds ``cfg_req`` five or more ``cfg_clk`` cycles
+       after it sees ``cfg_ack`` has a transfer that was acknowledged
+       before ``rst_n`` fell carried out a second time after the core
+       reset, because the core serves any request still up when it leaves
+       its reset. A ``CTRL`` write of ``enable`` then leaves the engine
+       enabled after the reset.
+     - medium
+     - The Interface page (Resets) requires the master to lower
+       ``cfg_req`` within four ``cfg_clk`` cycles of seeing ``cfg_ack``,
+       which every master that lowers it on the next edge meets. The RTL
+       is frozen and unchanged. Removing the limit would need the core to
+       wait for the synchronized request to fall before it serves after
+       its reset.
+     - ``reset_core_xfer`` (a write held four cycles, every reset start);
+       with ``+hold=5`` the same run fails at every ``cfg_clk`` phase
+       (testbench notes, Resets in transfers)

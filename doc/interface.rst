@@ -254,16 +254,41 @@ internal state changes on clock edges.
      - the ``cfg_clk`` side of the register port
 
 ``rst_n`` alone drops every jet in flight: no result appears for a jet
-whose last beat came before the reset ended. A transfer on the register
-port that is in progress waits and completes after the reset. Because
-``CTRL.enable`` is 0 after the reset, no jet starts until it is set
-again.
+whose last beat came before the reset ended. Because ``CTRL.enable`` is 0
+after the reset, no jet starts until it is set again.
+
+A transfer on the register port that meets ``rst_n`` alone is
+acknowledged once, and is carried out either before the reset or after
+it. A request that the port first samples while ``rst_n`` is low is
+carried out after the reset, and a transfer acknowledged before ``rst_n``
+falls was carried out before it. In between either can occur, but a
+transfer that comes before a reset starting in some cycle also comes
+before any reset that starts later. A write to ``CTRL``, ``STATUS`` or
+``DROPS`` that came before the reset is cleared by it, a read returns the
+value from before or after the reset, and a weight commit lands in either
+case. For example, a write that sets ``CTRL.enable`` as ``rst_n`` falls
+may leave the engine enabled or not, so the master reads ``CTRL`` after a
+core reset.
+
+These rules hold when the master lowers ``cfg_req`` within four
+``cfg_clk`` cycles after it sees ``cfg_ack`` at 1. The core serves any
+request that is still up when it leaves its reset, about 35 ``clk``
+cycles after ``rst_n`` rises. A transfer whose request is still held then
+is carried out a second time, even when it was acknowledged before
+``rst_n`` fell.
 
 ``cfg_rst_n`` alone ends a transfer in progress: ``cfg_ack`` goes to 0,
 and a write that had already reached the core has taken effect, otherwise
 it has not. The master repeats any transfer that was not acknowledged.
 After ``cfg_rst_n`` rises, the port accepts a request once the core side
 has returned to idle, at most 8 ``cfg_clk`` cycles later.
+
+When both resets are asserted at the same time, a transfer in progress
+ends as with ``cfg_rst_n`` alone and is never carried out after the reset.
+A request that the port first samples while the resets are low is not
+carried out at all. Because the core reset clears ``CTRL``, ``STATUS`` and
+``DROPS``, only a write to ``WMEM`` can keep its effect, and an
+acknowledged one always does.
 
 Capability
 ----------

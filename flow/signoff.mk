@@ -91,8 +91,10 @@ signoff-own:
 	$(OWN_CHECK) --name "reset from X" --figure '^reset from X' --log $(OWN_LOGS)/reset_x.log '$(OWN_RESET)'; \
 	$(OWN_CHECK) --name "equivalence, top" --figure 'Verdict: ' --log $(OWN_LOGS)/eqcheck_top.log \
 	  '$(MAKE) --no-print-directory -o top-place top-eqcheck'; \
-	$(OWN_CHECK) --name "DROPS saturation" --figure '^[0-9]+ jets started' --log $(OWN_LOGS)/saturate.log \
-	  '$(MAKE) --no-print-directory bench-saturate'; \
+	for run in $(BENCH_OWN_RUNS); do \
+	  $(OWN_CHECK) --name "bench $$run" --figure '^[0-9]+ jets started' --log $(OWN_LOGS)/bench_$$run.log \
+	    "$(MAKE) --no-print-directory bench-$$run"; \
+	done; \
 	$(OWN_CHECK) --name "SLVT share, tile" --figure 'SLVT' --log $(OWN_LOGS)/slvt_tile.log '$(OWN_SLVT_TILE)'; \
 	$(OWN_CHECK) --name "SLVT share, top" --figure 'SLVT' --log $(OWN_LOGS)/slvt_top.log '$(OWN_SLVT_TOP)'; \
 	$(OWN_CHECK) --name "stage slack, tile" --figure '^stage slack' --log $(OWN_LOGS)/stage_slack.log '$(OWN_STAGE_SLACK)'; \

@@ -156,6 +156,9 @@ module tagger_tb;
   realtime cfg_ack_time;
   realtime cfg_request_time;
   realtime core_reset_time;
+  realtime core_release_time;
+  realtime swept_request_time;
+  realtime swept_ack_time;
   realtime cfg_end_time;
   bit cfg_prev_ack;
   logic cfg_req_sampled;
@@ -1439,6 +1442,438 @@ module tagger_tb;
     ctrl_write(32'h0, 1'b0);
   endtask
 
+  // a master that lowers cfg_req hold cycles after it sees cfg_ack
+  task automatic held_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               input int hold, output logic [31:0] read_data);
+    int count;
+    cfg_we <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    cfg_req <= 1'b1;
+    cfg_request_time = $realtime;
+    count = 0;
+    do begin
+      @(negedge cfg_clk);
+      count++;
+      if (count > CFG_TIMEOUT)
+        abort_run($sformatf("no cfg_ack for address %h within %0d cfg_clk cycles", address, CFG_TIMEOUT));
+    end while (cfg_ack !== 1'b1);
+    read_data = cfg_rdata;
+    cfg_ack_time = $realtime;
+    cfg_to_ack = count;
+    repeat (hold)
+      @(negedge cfg_clk);
+    cfg_req <= 1'b0;
+    do begin
+      @(negedge cfg_clk);
+      count++;
+      if (count > CFG_TIMEOUT)
+        abort_run($sformatf("cfg_ack stuck at 1 for address %h", address));
+    end while (cfg_ack !== 1'b0);
+    cfg_total = count;
+    cfg_end_time = $realtime;
+  endtask
+
+  task automatic transfer_length(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 input int hold, output int cycles);
+    logic [31:0] unused;
+    repeat (4)
+      @(negedge cfg_clk);
+    held_transfer(write, address, data, hold, unused);
+    cycles = $rtoi((cfg_end_time - cfg_request_time) / period_ns + 0.5);
+  endtask
+
+  // last reset start of a sweep, 4 cfg_clk cycles after cfg_ack falls
+  function automatic int sweep_end(int length);
+    return length + $rtoi(4.0 * CFG_PERIOD / period_ns);
+  endfunction
+
+  // Transfers under a reset start on an idle port. The reset is asserted on
+  // the clk falling edge delay cycles after the first one that follows the
+  // request. Here rst_n alone, at its minimum length.
+  task automatic core_reset_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                     input int hold, input int delay, output logic [31:0] read_data);
+    repeat (4)
+      @(negedge cfg_clk);
+    fork
+      begin
+        held_transfer(write, address, data, hold, read_data);
+        swept_request_time = cfg_request_time;
+        swept_ack_time = cfg_ack_time;
+      end
+      begin
+        repeat (delay + 1)
+          @(negedge clk);
+        rst_n <= 1'b0;
+        core_reset_time = $realtime;
+        repeat (16)
+          @(negedge clk);
+        rst_n <= 1'b1;
+        core_release_time = $realtime;
+      end
+    join
+  endtask
+
+  // A request that the port first samples while rst_n is low is held and
+  // carried out after the reset. One acknowledged before rst_n fell was
+  // carried out before it. In between either order is allowed, but a later
+  // reset start must not move a transfer from before the reset to after it.
+  function automatic void check_order(string what, int delay, bit ahead, inout bit seen_ahead,
+                                      inout int first_ahead);
+    if (core_reset_time < swept_request_time + CFG_PERIOD / 2.0) begin
+      if (ahead)
+        fail($sformatf("%s, rst_n at %0d: a request made during rst_n was carried out before it", what, delay));
+      if (swept_ack_time <= core_release_time)
+        fail($sformatf("%s, rst_n at %0d: a request made during rst_n was acknowledged before it ended", what,
+                       delay));
+    end
+    if (swept_ack_time < core_reset_time && !ahead)
+      fail($sformatf("%s, rst_n at %0d: acknowledged before rst_n but carried out after it", what, delay));
+    if (seen_ahead && !ahead)
+      fail($sformatf("%s, rst_n at %0d: carried out after the reset, an earlier reset start left it before",
+                     what, delay));
+    if (ahead && !seen_ahead)
+      first_ahead = delay;
+    seen_ahead |= ahead;
+  endfunction
+
+  // known rows for the weight checks
+  task automatic write_row(int row, logic [255:0] value);
+    for (int w = 0; w < 8; w++)
+      cfg_write(wmem_address(row, w), value[32 * w +: 32]);
+  endtask
+
+  // CTRL write of enable, which the reset clears if it came first
+  task automatic sweep_ctrl_write(int hold);
+    logic [31:0] data;
+    string what;
+    int length;
+    int last;
+    bit ahead;
+    bit seen_ahead;
+    int first_ahead;
+    what = $sformatf("CTRL write held %0d cycles", hold);
+    transfer_length(1'b1, ADDR_CTRL, 32'h1, hold, length);
+    cfg_write(ADDR_CTRL, 32'h0);
+    last = sweep_end(length);
+    seen_ahead = 1'b0;
+    first_ahead = -1;
+    for (int delay = 0; delay <= last; delay++) begin
+      core_reset_transfer(1'b1, ADDR_CTRL, 32'h1, hold, delay, data);
+      cfg_read(ADDR_CTRL, data);
+      if (data !== 32'h0 && data !== 32'h1)
+        fail($sformatf("%s, rst_n at %0d: CTRL then reads %h", what, delay, data));
+      ahead = data === 32'h0;
+      check_order(what, delay, ahead, seen_ahead, first_ahead);
+      if (!ahead)
+        cfg_write(ADDR_CTRL, 32'h0);
+    end
+    $display("rst_n in a %s (%0d clk cycles): starts 0 to %0d, write before the reset from %0d", what,
+             length, last, first_ahead);
+  endtask
+
+  // run: rst_n alone in every clk cycle of a register write, a weight commit and two reads
+  task automatic run_reset_core_xfer();
+    logic [31:0] cap;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [255:0] staged;
+    logic [255:0] stored;
+    logic [255:0] neighbour;
+    int length;
+    int word;
+    int last;
+    int hold;
+    bit ahead;
+    bit seen_ahead;
+    int first_ahead;
+
+    cfg_read(ADDR_CAP, cap);
+    neighbour = random_row();
+    stored = random_row();
+    staged = random_row();
+    write_row(SCRATCH_ROW - 2, neighbour);
+    write_row(SCRATCH_ROW - 1, stored);
+    write_row(SCRATCH_ROW, staged);
+
+    // the held write at the longest hold the Interface page allows, unless +hold=N
+    if (!$value$plusargs("hold=%d", hold))
+      hold = 4;
+    sweep_ctrl_write(0);
+    sweep_ctrl_write(hold);
+
+    // weight commit, which lands either way
+    transfer_length(1'b1, wmem_address(SCRATCH_ROW, 7), 32'hc0deffff, 0, length);
+    last = sweep_end(length);
+    for (int delay = 0; delay <= last; delay++) begin
+      value = 32'hc0de0000 + 32'(delay);
+      core_reset_transfer(1'b1, wmem_address(SCRATCH_ROW, 7), value, 0, delay, data);
+      cfg_read(wmem_address(SCRATCH_ROW, 7), data);
+      if (data !== value)
+        fail($sformatf("commit, rst_n at %0d: word 7 reads %h, expected %h", delay, data, value));
+      word = delay % 7;
+      cfg_read(wmem_address(SCRATCH_ROW, word), data);
+      if (data !== staged[32 * word +: 32])
+        fail($sformatf("commit, rst_n at %0d: word %0d reads %h, expected %h", delay, word, data,
+                       staged[32 * word +: 32]));
+    end
+    staged[255:224] = value;
+    $display("rst_n in a weight commit (%0d clk cycles): starts 0 to %0d", length, last);
+
+    // CTRL read with enable set, 1 from before the reset or 0 from after it
+    cfg_write(ADDR_CTRL, 32'h1);
+    transfer_length(1'b0, ADDR_CTRL, '0, 0, length);
+    last = sweep_end(length);
+    seen_ahead = 1'b0;
+    first_ahead = -1;
+    for (int delay = 0; delay <= last; delay++) begin
+      cfg_write(ADDR_CTRL, 32'h1);
+      core_reset_transfer(1'b0, ADDR_CTRL, '0, 0, delay, data);
+      if (data !== 32'h0 && data !== 32'h1)
+        fail($sformatf("CTRL read, rst_n at %0d: reads %h", delay, data));
+      ahead = data === 32'h1;
+      check_order("CTRL read", delay, ahead, seen_ahead, first_ahead);
+      cfg_read(ADDR_CTRL, data);
+      if (data !== 32'h0)
+        fail($sformatf("CTRL read, rst_n at %0d: CTRL then reads %h", delay, data));
+    end
+    $display("rst_n in a CTRL read (%0d clk cycles): starts 0 to %0d, read before the reset from %0d",
+             length, last, first_ahead);
+
+    // Weight read, each after a CAP read, so stale read data would show as CAP.
+    transfer_length(1'b0, wmem_address(SCRATCH_ROW - 1, 0), '0, 0, length);
+    last = sweep_end(length);
+    cfg_read(ADDR_CAP, data);
+    for (int delay = 0; delay <= last; delay++) begin
+      word = delay % 8;
+      core_reset_transfer(1'b0, wmem_address(SCRATCH_ROW - 1, word), '0, 0, delay, data);
+      if (data !== stored[32 * word +: 32])
+        fail($sformatf("weight read, rst_n at %0d: word %0d reads %h, expected %h", delay, word, data,
+                       stored[32 * word +: 32]));
+      cfg_read(ADDR_CAP, data);
+      if (data !== cap)
+        fail($sformatf("weight read, rst_n at %0d: CAP then reads %h", delay, data));
+    end
+    $display("rst_n in a weight read (%0d clk cycles): starts 0 to %0d", length, last);
+
+    expect_row(SCRATCH_ROW - 2, neighbour, "rst_n in transfers");
+    expect_row(SCRATCH_ROW - 1, stored, "rst_n in transfers");
+    expect_row(SCRATCH_ROW, staged, "rst_n in transfers");
+    check_status("after rst_n in transfers");
+  endtask
+
+  // Both resets at their minimum lengths, asserted together. The master is
+  // reset with the port, so it drops the request and takes the transfer as
+  // done only if it saw cfg_ack before the reset.
+  task automatic both_resets_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                      input int delay, output logic [31:0] read_data, output bit acked);
+    bit resetting;
+    int count;
+    acked = 1'b0;
+    read_data = '0;
+    resetting = 1'b0;
+    repeat (4)
+      @(negedge cfg_clk);
+    cfg_we <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    cfg_req <= 1'b1;
+    cfg_request_time = $realtime;
+    fork
+      begin
+        repeat (delay + 1)
+          @(negedge clk);
+        rst_n <= 1'b0;
+        cfg_rst_n <= 1'b0;
+        cfg_req <= 1'b0;
+        resetting = 1'b1;
+        core_reset_time = $realtime;
+        fork
+          begin
+            repeat (16)
+              @(negedge clk);
+            rst_n <= 1'b1;
+            core_release_time = $realtime;
+          end
+          begin
+            #(4.0 * CFG_PERIOD);
+            if (cfg_ack !== 1'b0)
+              fail("cfg_ack still set at the end of both resets");
+            if (cfg_rdata !== 32'd0)
+              fail($sformatf("cfg_rdata %h at the end of both resets", cfg_rdata));
+            cfg_rst_n <= 1'b1;
+          end
+        join
+      end
+      begin
+        count = 0;
+        while (!resetting) begin
+          @(negedge cfg_clk);
+          count++;
+          if (resetting)
+            break;
+          if (!acked && cfg_ack === 1'b1) begin
+            acked = 1'b1;
+            read_data = cfg_rdata;
+            cfg_ack_time = $realtime;
+            cfg_req <= 1'b0;
+          end else if (acked && cfg_ack === 1'b0) begin
+            cfg_end_time = $realtime;
+            break;
+          end else if (count > CFG_TIMEOUT) begin
+            abort_run($sformatf("no end of the transfer to %h before both resets", address));
+          end
+        end
+      end
+    join
+  endtask
+
+  // the access in the first cfg_clk cycle after both resets
+  task automatic first_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              input int ack_cycles, input string what, output logic [31:0] read_data);
+    bit acked;
+    cfg_transfer(write, address, data, read_data, acked, -1, 1'b0);
+    if (cfg_to_ack > ack_cycles + 10)
+      fail($sformatf("%s: first access after both resets acknowledged after %0d cycles", what, cfg_to_ack));
+  endtask
+
+  // run: both resets together in every clk cycle of a register write, a weight commit and two reads
+  task automatic run_reset_both_xfer();
+    logic [31:0] cap;
+    logic [31:0] data;
+    logic [31:0] again;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [255:0] staged;
+    logic [255:0] stored;
+    logic [255:0] neighbour;
+    int length;
+    int ack_cycles;
+    int word;
+    int last;
+    int landed;
+    int acks;
+    bit acked;
+    bit early;
+    string what;
+
+    cfg_read(ADDR_CAP, cap);
+    ack_cycles = cfg_to_ack;
+    neighbour = random_row();
+    stored = random_row();
+    staged = random_row();
+    write_row(SCRATCH_ROW - 2, neighbour);
+    write_row(SCRATCH_ROW - 1, stored);
+    write_row(SCRATCH_ROW, staged);
+
+    // CTRL write of enable: cleared if it came before the reset, and never carried out after it
+    transfer_length(1'b1, ADDR_CTRL, 32'h1, 0, length);
+    cfg_write(ADDR_CTRL, 32'h0);
+    last = sweep_end(length);
+    acks = 0;
+    for (int delay = 0; delay <= last; delay++) begin
+      what = $sformatf("CTRL write, both resets at %0d", delay);
+      both_resets_transfer(1'b1, ADDR_CTRL, 32'h1, delay, data, acked);
+      acks += acked;
+      first_access(1'b0, ADDR_CTRL, '0, ack_cycles, what, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("%s: CTRL then reads %h", what, data));
+        cfg_write(ADDR_CTRL, 32'h0);
+      end
+    end
+    $display("both resets in a CTRL write (%0d clk cycles): starts 0 to %0d, %0d acknowledged", length, last,
+             acks);
+
+    // weight commit: lands if acknowledged, never after the reset, and again when repeated
+    transfer_length(1'b1, wmem_address(SCRATCH_ROW, 7), 32'hc0deffff, 0, length);
+    previous = 32'hc0deffff;
+    last = sweep_end(length);
+    acks = 0;
+    landed = 0;
+    for (int delay = 0; delay <= last; delay++) begin
+      what = $sformatf("commit, both resets at %0d", delay);
+      value = 32'hc0de0000 + 32'(delay);
+      both_resets_transfer(1'b1, wmem_address(SCRATCH_ROW, 7), value, delay, data, acked);
+      early = core_reset_time < cfg_request_time + CFG_PERIOD / 2.0;
+      first_access(1'b0, wmem_address(SCRATCH_ROW, 7), '0, ack_cycles, what, data);
+      acks += acked;
+      if (acked && data !== value)
+        fail($sformatf("%s: acknowledged, word 7 reads %h, expected %h", what, data, value));
+      if (early && (acked || data !== previous))
+        fail($sformatf("%s: a request made during the resets landed (%h)", what, data));
+      if (data !== value && data !== previous)
+        fail($sformatf("%s: word 7 reads %h, neither old nor new", what, data));
+      if (!acked && data === value)
+        landed++;
+      if (!acked && data !== value) begin
+        repeat (8)
+          @(negedge cfg_clk);
+        cfg_read(wmem_address(SCRATCH_ROW, 7), again);
+        if (again !== data)
+          fail($sformatf("%s: the commit landed late (%h)", what, again));
+        cfg_write(wmem_address(SCRATCH_ROW, 7), value);
+        expect_read(wmem_address(SCRATCH_ROW, 7), 32'hffffffff, value, {what, ", repeated"});
+      end
+      word = delay % 7;
+      cfg_read(wmem_address(SCRATCH_ROW, word), data);
+      if (data !== staged[32 * word +: 32])
+        fail($sformatf("%s: word %0d reads %h, expected %h", what, word, data, staged[32 * word +: 32]));
+      previous = value;
+    end
+    staged[255:224] = value;
+    $display("both resets in a weight commit (%0d clk cycles): starts 0 to %0d, %0d acknowledged, %0d more landed",
+             length, last, acks, landed);
+
+    // CTRL read with enable set: 1 if acknowledged, then 0
+    cfg_write(ADDR_CTRL, 32'h1);
+    transfer_length(1'b0, ADDR_CTRL, '0, 0, length);
+    last = sweep_end(length);
+    acks = 0;
+    for (int delay = 0; delay <= last; delay++) begin
+      what = $sformatf("CTRL read, both resets at %0d", delay);
+      cfg_write(ADDR_CTRL, 32'h1);
+      both_resets_transfer(1'b0, ADDR_CTRL, '0, delay, data, acked);
+      acks += acked;
+      if (acked && data !== 32'h1)
+        fail($sformatf("%s: acknowledged with %h", what, data));
+      first_access(1'b0, ADDR_CTRL, '0, ack_cycles, what, data);
+      if (data !== 32'h0)
+        fail($sformatf("%s: CTRL then reads %h", what, data));
+    end
+    $display("both resets in a CTRL read (%0d clk cycles): starts 0 to %0d, %0d acknowledged", length, last,
+             acks);
+
+    // weight read after a CAP read, repeated when not acknowledged
+    transfer_length(1'b0, wmem_address(SCRATCH_ROW - 1, 0), '0, 0, length);
+    last = sweep_end(length);
+    acks = 0;
+    cfg_read(ADDR_CAP, data);
+    for (int delay = 0; delay <= last; delay++) begin
+      what = $sformatf("weight read, both resets at %0d", delay);
+      word = delay % 8;
+      both_resets_transfer(1'b0, wmem_address(SCRATCH_ROW - 1, word), '0, delay, data, acked);
+      acks += acked;
+      if (acked && data !== stored[32 * word +: 32])
+        fail($sformatf("%s: acknowledged with %h, expected %h", what, data, stored[32 * word +: 32]));
+      first_access(1'b0, ADDR_CAP, '0, ack_cycles, what, data);
+      if (data !== cap)
+        fail($sformatf("%s: CAP then reads %h", what, data));
+      if (!acked) begin
+        cfg_read(wmem_address(SCRATCH_ROW - 1, word), data);
+        if (data !== stored[32 * word +: 32])
+          fail($sformatf("%s: repeated, word %0d reads %h, expected %h", what, word, data,
+                         stored[32 * word +: 32]));
+      end
+    end
+    $display("both resets in a weight read (%0d clk cycles): starts 0 to %0d, %0d acknowledged", length, last,
+             acks);
+
+    expect_row(SCRATCH_ROW - 2, neighbour, "both resets in transfers");
+    expect_row(SCRATCH_ROW - 1, stored, "both resets in transfers");
+    expect_row(SCRATCH_ROW, staged, "both resets in transfers");
+    check_status("after both resets in transfers");
+  endtask
+
   // range check of a counter or flag read while jets stream
   task automatic read_during_traffic();
     logic [31:0] data;
@@ -1599,6 +2034,10 @@ module tagger_tb;
     cfg_to_ack = 0;
     cfg_total = 0;
     cfg_ack_time = 0;
+    core_reset_time = 0;
+    core_release_time = 0;
+    swept_request_time = 0;
+    swept_ack_time = 0;
     cfg_end_time = -1;
     lanes = 0;
     interval = 0;
@@ -1631,7 +2070,12 @@ module tagger_tb;
     fill_padding_set();
     initial_reset();
     read_capability();
-    watchdog_limit = (test_name == "saturate") ? 1200000 : 40000 + 600 * interval;
+    if (test_name == "saturate")
+      watchdog_limit = 1200000;
+    else if (test_name == "reset_core_xfer" || test_name == "reset_both_xfer")
+      watchdog_limit = 200000;
+    else
+      watchdog_limit = 40000 + 600 * interval;
 
     case (test_name)
       "workload": run_workload();
@@ -1642,6 +2086,8 @@ module tagger_tb;
       "regs": run_regs();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
+      "reset_core_xfer": run_reset_core_xfer();
+      "reset_both_xfer": run_reset_both_xfer();
       "random": run_random();
       "saturate": run_saturate();
       default: abort_run({"unknown test ", test_name});
