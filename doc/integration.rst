@@ -368,6 +368,11 @@ Bring-up
 
 An image built for a different lane count or schedule is not compatible.
 
+The register port's master must lower ``cfg_req`` within four ``cfg_clk``
+cycles of seeing ``cfg_ack`` at 1 (Interface, Register port and Resets).
+After ``rst_n`` alone it reads ``CTRL`` again, because a write in flight
+at the reset may have landed before or after it.
+
 Scan
 ----
 

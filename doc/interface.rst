@@ -154,7 +154,8 @@ Register port
 
 A transfer is a four-phase handshake on ``cfg_clk``. The master drives
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``. It holds
-all four until ``cfg_ack`` rises, then lowers ``cfg_req``. ``cfg_ack``
+all four until ``cfg_ack`` rises, then lowers ``cfg_req`` within four
+``cfg_clk`` cycles (Resets gives the reason). ``cfg_ack``
 falls after ``cfg_req`` has fallen, and the master starts the next
 transfer only after it has seen ``cfg_ack`` at 0. ``cfg_rdata`` is valid
 while ``cfg_ack`` is 1 and is 0 otherwise.
