@@ -70,11 +70,11 @@ FLAT_ENV = TOP_NETLIST=$(FLAT_BUILD)/top.v TILE_NETLIST=$(FLAT_BUILD)/tile.v TOP
 OWN_FLAT = $(FLAT_ENV) SDC_FILE=$$sdc OUT=$(FLAT_BUILD)/$${corner}_$${mode}.rpt $(LAYOUT) scripts/flat_timing.tcl
 
 # Static drop of the top's grid with each tile's current spread along its
-# supply stripes, at the powers of the sign-off runs (a tile 13.167 mW, the
-# top's own logic and the SRAM 21.4 mW); it stands in for the sign-off
-# analysis, which takes a tile's current at the middle of each stripe
+# supply stripes, at the recorded SS powers of the sign-off runs; it stands
+# in for the sign-off analysis, which takes a tile's current at the middle
+# of each stripe
 OWN_GRID = python3 scripts/grid_budget.py --floorplan $(TOP_BUILD)/logs/2_floorplan.log \
-  --tile-mw 13.167 --top-mw 21.4 --limit-pct 2
+  --record runs/signoff.csv --volts 0.63 --limit-pct 2
 
 # Floorplan checks of each level, on the layouts as they stand
 OWN_FLOORPLAN_TILE = $(MAKE) --no-print-directory -o tile-place tile-check
@@ -121,14 +121,17 @@ signoff-own:
 
 # Both levels from the checkout to GDS, the sign-off command on the tile,
 # then on the top with the own measurements beside it, then the pictures.
-# The top's levels check reads the tile's finished run, so the two runs
-# cannot overlap: run side by side, the top's run failed it. Each step
-# runs whatever the one before it gave, and the target fails if any step
-# failed or a verdict is not PASS.
+# The top's levels check and its power read the tile's finished run (each
+# tile counts at that run's power), so the two runs cannot overlap: run
+# side by side, the top's run failed its levels check. Each step runs
+# whatever the one before it gave, and the target fails if any step failed
+# or a verdict is not PASS. The own measurements take OWN_THREADS beside
+# the top's run.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, and
 # --release applies the release bars.
 SIGNOFF_ARGS ?=
 TILE_SIGNOFF_THREADS ?= 15
+TOP_SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: signoff
 signoff:
@@ -136,7 +139,7 @@ signoff:
 	$(MAKE) --no-print-directory tile-gds tile-final-views top-gds || status=1; \
 	signoff run signoff/tagger_tile.toml -j $(TILE_SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff_tagger_tile.log 2>&1; \
 	( $(MAKE) --no-print-directory signoff-own > build/signoff_own.log 2>&1; echo $$? > build/signoff_own.status ) & \
-	signoff run signoff/tagger.toml -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_tagger.log 2>&1; \
+	signoff run signoff/tagger.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff_tagger.log 2>&1; \
 	wait; \
 	cat build/signoff_tagger_tile.log build/signoff_own.log build/signoff_tagger.log; \
 	tail -1 build/signoff_tagger_tile.log | grep -q "^SIGNOFF PASS" || status=1; \

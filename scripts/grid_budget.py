@@ -2,6 +2,7 @@
 """Static drop budget of the top's supply grid, from the floorplan settings."""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -24,6 +25,18 @@ def floorplan(path):
         if match:
             return dict(zip(("tile_width", "tile_height", "channel", "spine", "hub", "margin"), map(float, match.groups())))
     raise SystemExit("%s has no floorplan line" % path)
+
+
+def recorded_power(path, top, tile, tiles):
+    # The top's power counts every tile, so its own logic and the SRAM are
+    # what remains after the tiles.
+    figures = {(row["name"], row["figure"]): float(row["value"]) for row in csv.DictReader(open(path))}
+    try:
+        tile_mw = figures[(tile, "power_mw")]
+        top_mw = figures[(top, "power_mw")]
+    except KeyError as missing:
+        raise SystemExit("%s records no power_mw of %s" % (path, missing.args[0][0]))
+    return tile_mw, top_mw - tiles * tile_mw
 
 
 def tile_boxes(s):
@@ -98,9 +111,10 @@ def main():
     parser.add_argument("--settings", default="flow/top/settings.tcl")
     parser.add_argument("--tile-settings", default="flow/tile/settings.tcl")
     parser.add_argument("--floorplan", default="build/top/logs/2_floorplan.log", help="the floorplan stage's log")
-    parser.add_argument("--tile-mw", type=float, required=True, help="one tile's power")
-    parser.add_argument("--top-mw", type=float, required=True, help="the top's own logic and the SRAM")
-    parser.add_argument("--volts", type=float, default=0.7)
+    parser.add_argument("--tile-mw", type=float, help="one tile's power")
+    parser.add_argument("--top-mw", type=float, help="the top's own logic and the SRAM")
+    parser.add_argument("--record", help="recorded sign-off figures, for the powers not given")
+    parser.add_argument("--volts", type=float, required=True, help="the supply at the corner of the powers")
     parser.add_argument("--ohms", default="M5=0.463,M6=0.38,M7=0.401,M8=0.401,M9=0.401", help="sheet resistance a square")
     parser.add_argument("--v5-ohms", type=float, default=11.8, help="one M5 to M6 cut")
     parser.add_argument("--v5-cuts", type=int, default=2, help="cuts where an M6 strap crosses a tile stripe")
@@ -118,6 +132,10 @@ def main():
     width = 2 * s["margin"] + 8 * tile_w + 6 * s["channel"] + s["hub"]
     height = 2 * s["margin"] + 2 * tile_h + s["spine"]
     boxes = tile_boxes(s)
+    if args.tile_mw is None or args.top_mw is None:
+        if not args.record:
+            parser.error("give --tile-mw and --top-mw, or --record")
+        args.tile_mw, args.top_mw = recorded_power(args.record, "tagger", "tagger_tile", len(boxes))
     tile_amps = 16 * args.tile_mw / 1000 / args.volts
     rest_amps = args.top_mw / 1000 / args.volts
     tile_density = args.tile_mw / 1000 / args.volts / (tile_w * tile_h)
@@ -133,7 +151,8 @@ def main():
     m6 = strap_drop(tile_density, s["m6_pitch"], s["m7_pitch"], ohms["M6"], s["m6_width"])
     m7 = strap_drop(tile_density, s["m7_pitch"], mesh_pitch, ohms["M7"], s["m7_width"])
     sheet = ohms["M8"] * mesh_pitch / mesh_width
-    print("supply %.0f mA: 16 tiles x %.1f mW, top and SRAM %.1f mW" % ((tile_amps + rest_amps) * 1000, args.tile_mw, args.top_mw))
+    print("supply %.0f mA at %.2f V: 16 tiles x %.2f mW, top and SRAM %.1f mW"
+          % ((tile_amps + rest_amps) * 1000, args.volts, args.tile_mw, args.top_mw))
     print("M5 tile stripes %.3f um every %.1f um, fed every %.1f um: %.2f mV" % (tile["stripe_width"], tile["stripe_pitch"], s["m6_pitch"], m5 * 1000))
     print("M5 to M6 vias of %d cuts, %.0f uA each: %.2f mV" % (args.v5_cuts, v5 / args.v5_ohms * args.v5_cuts * 1e6, v5 * 1000))
     print("M6 straps %.3f um every %.1f um, fed every %.1f um: %.2f mV" % (s["m6_width"], s["m6_pitch"], s["m7_pitch"], m6 * 1000))

@@ -71,20 +71,29 @@ needs a reason from a report, a review or a failing test.
 
 Open:
 
-- The tile's power is stated in the top's configuration (13.167 mW) and
-  checked against the tile's run by `make signoff`. Now that one `make
-  signoff` runs the tile's sign-off before the top's, the command's
-  default (the tile's own run) would serve, but the figure stays in
-  release 1.0: taking it out changes the top's configuration, and no
-  whole run has been made without it.
-- The sign-off analysis measures the static drop at the typical corner
-  (0.7 V), its default, while the specification's targets hold at SS
-  (0.63 V, 100 C). At SS the drop in percent is about 1.06 times as large
-  by arithmetic (Floorplan, Power grid), which keeps the top under 2%; it
-  was not measured.
-- The DRC deck ran on the sign-off command's sample of windows, 36 of
-  the tile's 153 and 632 of the top's 3,160, and passed there; the other
-  windows were not run.
+- Release 1.1, with power and static drop judged at SS at both levels,
+  the top's equivalence proof, the bench runs of `make bench-own` and the
+  grid budget at SS, has not been made yet: the figures above are release
+  1.0's and, where marked SS, those of the SS record runs
+  (runs/power-ss).
+- The DRC deck ran on the sign-off command's sample of 10 um windows, and
+  again on the released layouts with further seeds (runs/drc-windows):
+  DRC_COVERAGE. No judged marker was found; the other windows were not
+  run.
+- The sign-off analysis takes the wires' resistance from the kit at no
+  particular temperature, so the drop in the wires at 100 C is not
+  measured.
+- The top's equivalence proof lists both clocks, so the checker runs with
+  its control rule off: glitches on clocks and resets and the crossing
+  between `clk` and `cfg_clk` are compared as logic only, and the
+  synchronizers' form and timing are left to the sign-off's crossings
+  check. The RTL's reads past the output unit's seven entries, which its
+  pointers never reach, may take any value in the netlist (tools/README).
+- A register-port master must lower `cfg_req` within four `cfg_clk`
+  cycles of seeing `cfg_ack` (Interface, Resets). One that holds it five
+  cycles or more has a transfer acknowledged before a core reset carried
+  out again after it (design review RST-1). The RTL is frozen and was
+  not changed.
 - Mutant survivors: seven at the top and six in the tile, each listed in
   tb/README.rst with the reason no port shows it, worked out from the RTL
   and the schedule rather than proved.
@@ -117,13 +126,23 @@ The test command, which CI runs on every landing:
 
 It runs three groups side by side: the sign-off command's lock, design,
 bench, coverage and mutants checks of the top in one run; the model's
-self-checks, the schedule outputs against the committed ones and the same
-checks of the tile; and the flow, which takes the tile through placement
-with its floorplan and scan check, proves the tile's netlists equal to
-the RTL, runs the early sign-off of the placed tile, and places the top
-against the placed tile's views with its own checks and early sign-off.
+self-checks, the schedule outputs against the committed ones, the bench
+runs that stay out of the sign-off list (`make bench-own`: the DROPS
+saturation and the resets in register transfers, in the simulator) and
+the same sign-off checks of the tile; and the flow, which takes the tile
+through placement with its floorplan and scan check, proves the tile's
+netlists equal to the RTL, runs the early sign-off of the placed tile,
+places the top against the placed tile's views with its own checks and
+early sign-off, and proves the top's netlists equal to the RTL with the
+tiles and the SRAM as black boxes (`make top-eqcheck`).
 `CI_THREADS` (15 by default) is shared out between the two sign-off
-runs; the flow uses 8. A clean clone at e7bf1dc took 14.3 minutes at 15 threads on an otherwise idle machine (9 of 9 steps pass); the longest group is the top's bench, coverage and mutants run (854 s).
+runs; the flow uses 8. A clean clone at e7bf1dc took 14.3 minutes at 15
+threads on an otherwise idle machine (9 of 9 steps pass). A clean clone
+at 4d266c6, with the two new steps, passed 11 of 11 in 33 minutes,
+niced, beside three DRC runs and a power run that kept the load near 20;
+it was not timed on an idle machine. The new steps took 36 s
+(`bench-own`) and 67 s (`top-eqcheck`) there, and the longest group is
+still the top's bench, coverage and mutants run.
 
 The sign-off of the whole design, outside CI:
 
@@ -133,8 +152,10 @@ It builds both levels from the checkout to GDS (the tile, then the top
 against the tile's routed views, with the top's ECO stage), runs the
 sign-off command on the tile, then on the top with the project's own
 measurements (`make signoff-own`) beside it, then the pictures, and
-fails if any step fails, a verdict is not SIGNOFF PASS, or the tile's
-run reads more power than the top's configuration counts for a tile. Its
+fails if any step fails or a verdict is not SIGNOFF PASS. The top's run
+counts each tile at the tile's run's power, so the tile's run comes
+first; `TOP_SIGNOFF_THREADS` sets the top's thread count (`THREADS` by
+default). Its
 layout steps took 8 minutes on 8 threads in the release run, the tile's
 sign-off run 62 minutes at 15 threads and the top's 2 h 29 min at 8, 3 h
 41 min in all. `SIGNOFF_ARGS=--record` writes the runs'
