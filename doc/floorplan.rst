@@ -87,25 +87,24 @@ Power grid
 ----------
 
 The 3% static drop per rail is shared as 1% inside the tile and 2% at the
-top, so the top's grid may lose at most 14 mV between the chip's bumps and
-any node at the top, the tiles' supply pins and the top's own cells alike.
-The sign-off analysis runs at the typical corner (0.7 V), its default, and
-every current and drop in this section is at 0.7 V.
+top, so at SS (0.63 V) the top's grid may lose at most 12.6 mV between the
+chip's bumps and any node at the top, the tiles' supply pins and the top's
+own cells alike. The sign-off analysis judges power and static drop at
+SS, as the specification's targets hold there. Release 1.0 measured them
+at the typical corner (0.7 V), and both sets of figures are given below,
+each with its run.
 
-The specification's targets hold at SS (0.63 V, 100 C). The drop in
-percent goes as ``P R / V^2``. At SS a tile's dynamic power falls with
-``V^2`` (x0.81) and its leakage rises about sevenfold, so its 13.17 mW at
-TT, of which 0.11 mW is leakage, becomes about 11.3 mW, and the drop in
-percent is about 1.06 times that at TT (arithmetic, not measured, with
-the wires' resistance kept at TT). The 2% at the top thus holds at SS
-while the figure at TT stays below 1.88%.
-
-The grid starts from the current it carries. A tile draws 13.167 mW
-(18.8 mA) and the whole top 232.5 mW in the closure run (Runs, Closure
-run), so the top's own logic with the SRAM draws about 22 mW and the block
-332 mA a rail. The tiles cover two thirds of the die and draw 91% of
-the current, at 1.4 uA per um2. The top's own rows and the SRAM draw the
-rest at about 0.3 uA per um2.
+The grid starts from the current it carries. At SS a tile draws 11.50 mW
+(18.2 mA) and the whole top 203.2 mW in the SS record runs (Runs, Power
+and static drop at SS), so the top's own logic with the SRAM draws about
+19.2 mW and the block 322 mA a rail. At TT a tile drew 13.167 mW
+(18.8 mA) and the top 232.5 mW, 332 mA a rail, in the closure run (Runs,
+Closure run). The tile's dynamic power falls with the supply at SS while
+its leakage rises from 0.11 to 0.87 mW, so the current changes little
+between the corners and the drop in percent rises by about the supply's
+ratio. The tiles cover two thirds of the die and draw about 90% of the
+current, at 1.4 uA per um2. The top's own rows and the SRAM draw the rest
+at about 0.3 uA per um2.
 
 From the tile outwards the current passes these layers:
 
@@ -117,8 +116,9 @@ From the tile outwards the current passes these layers:
      - Job
    * - M5
      - the tile's stripes (its supply pins)
-     - inside the tile, counted in the tile's own 1% (0.25% VDD and 0.29%
-       VSS in the closure run)
+     - inside the tile, counted in the tile's own 1% (0.25% VDD and 0.28%
+       VSS at SS in the SS record run, 0.25% and 0.29% at TT in the
+       closure run)
    * - M6
      - 0.288 um every 10.8 um, the two nets alternating every 5.4 um from
        y = 2.7 um, and a 0.544 um strap through the middle of each tile row
@@ -150,7 +150,7 @@ the M9 straps of its net beneath it: 17 columns by 9 rows from
 (49.14, 24.57) to (740.34, 370.17) um on the 789.48 x 394.74 um die, VDD
 at the centre and at every position whose column and row, counted from
 the centre, add up to an even number. That makes 77 VDD bumps of 4.31 mA
-and 76 VSS bumps of 4.37 mA on average, with VDD on all four corners of
+and 76 VSS bumps of 4.37 mA on average at TT (4.19 and 4.24 mA at SS), with VDD on all four corners of
 the array. The points furthest from a bump of their net are the die's
 corners for VSS (83.7 um, from the corner at the origin to the bump at
 (49.14, 67.77) um) and, for VDD, the west and east edges level with the
@@ -167,12 +167,16 @@ every 43.2 um. Its sign-off run read 128 mV on VDD and 113 mV on VSS
 grid), and the VSS points stood 86 um from the die's west and south edges.
 
 ``scripts/grid_budget.py`` solves the M8 and M9 mesh as a sheet, with
-each tile's 18.8 mA spread over its outline, the top's 31 mA over the
-rest of the die and every bump pad held at the supply. It adds the M5,
+each tile's current spread over its outline, the top's own current over
+the rest of the die and every bump pad held at the supply. It adds the M5,
 V5, M6 and M7 drops for current drawn evenly along the tile's stripes,
-without the centre pairs. Its worst points are the die's corners on VSS
-and the west edge on VDD. The figures come from the closure run's own
-checks and, for the first grid, from the rebuild (Runs, Top power grid):
+without the centre pairs. It takes both powers from the recorded
+sign-off figures (runs/signoff.csv) and runs at SS, 0.63 V, in ``make
+signoff-own``. Its worst points are the die's corners on VSS and the west
+edge on VDD. The figures come from the closure run's own checks at TT
+(each tile 18.8 mA, the top's own logic 31 mA), from the SS record runs'
+figures at SS (each tile 18.2 mA, the top's own logic 30.5 mA) and, for the first grid, from the
+rebuild (Runs, Top power grid):
 
 .. list-table::
    :header-rows: 1
@@ -180,12 +184,15 @@ checks and, for the first grid, from the rebuild (Runs, Top power grid):
    * - Grid
      - VDD
      - VSS
-   * - first grid (1.6 um every 43.2 um, points 86.4 um apart)
+   * - first grid (1.6 um every 43.2 um, points 86.4 um apart), TT
      - 77 mV (11.0%)
      - 95 mV (13.6%)
-   * - this grid
+   * - this grid, TT
      - 5.1 mV (0.73%)
      - 6.1 mV (0.87%)
+   * - this grid, SS
+     - 5.0 mV (0.79%)
+     - 5.9 mV (0.93%)
 
 The sheet model reads low on a sparse mesh, where the current crowds onto
 single straps (77 mV against the 128 mV measured, with the rails in the
@@ -219,9 +226,9 @@ routed layout. The pairs take about 44 of the die's 6,170 M6 tracks
 Before the layout was rebuilt, we estimated both grids with the open power
 analysis on the floorplan, with each tile
 at 13.167 mW loaded at its stripes' mid-points, the kit's sheet
-resistances and the configuration's feed points. The sign-off figures are
-each rail's worst node, from the closure run and from the centre-strap run
-(Runs, Top power grid):
+resistances and the configuration's feed points, at TT. The sign-off
+figures are each rail's worst node at TT, from the closure run and from
+the centre-strap run (Runs, Top power grid):
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +253,10 @@ each rail's worst node, from the closure run and from the centre-strap run
      - 4.4 mV
      - not built
      - not built
+
+At SS the released grid with the centre pairs measured 11.6 mV (1.84%) on VDD and 10.9 mV (1.73%) on VSS,
+both at ``u_tile_14``, the node of the TT figures
+(Runs, Power and static drop at SS).
 
 The estimate read 0.82 and 0.85 of the sign-off figures without the
 pairs and 0.66 and 0.65 with them, so it ranks grids but does not replace

@@ -101,8 +101,9 @@ chip must provide them as stated (Floorplan, Power grid):
        joined to every M9 strap of its net beneath it, with at least two
        cuts to each strap
    * - Current
-     - 332 mA a rail at 232 mW (the top's first sign-off run at TT; the
-       run table holds the current figure), 4.3 mA a bump on average
+     - 322 mA a rail at 203.2 mW at SS (0.63 V, the SS record runs, Runs,
+       Power and static drop at SS), 4.2 mA a bump on average; at TT
+       (0.7 V) 331 mA at 232.0 mW in release 1.0
    * - Drop
      - the block's analysis holds each bump at the supply: the chip's own
        drop up to the bumps comes on top of the block's 3%
@@ -113,7 +114,7 @@ top-floorplan``). The array is symmetric about both centre lines, so a
 mirrored block keeps it. The block must be placed with its array on the
 chip's bump lattice and VDD on VDD bumps.
 
-Two taggers on one chip draw 664 mA a rail. Their offset must be a whole
+Two taggers on one chip draw 644 mA a rail at SS (663 mA at TT). Their offset must be a whole
 number of bump pitches (43.2 um) in x and in y, and the two step counts
 must add up to an even number, so that both blocks' VDD bumps land on the
 chip's VDD bumps. The die is 18.275 pitches wide, so two blocks side by

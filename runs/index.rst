@@ -175,6 +175,28 @@ clocks are still ideal. Records of the runs follow the table.
      - 0
      - 222,584 (top, tiles included)
      - 46,620 and 35,369 (synthesis)
+   * - power-ss
+     - both
+     - c5f8760 (layouts of 4dca57c)
+     - tile's whole sign-off and top's power and static drop at SS
+     - +50.4 tile (sign-off)
+     -
+     - +8.8 tile (FF, sign-off)
+     -
+     - 0 (tile)
+     -
+     -
+   * - drc-windows
+     - both
+     - c5f8760 (layouts of 4dca57c)
+     - sign-off DRC alone with further seeds
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     -
 
 .. toctree::
 
@@ -190,3 +212,5 @@ clocks are still ideal. Records of the runs follow the table.
    top-power-grid
    closure-run
    release-1.0
+   power-ss
+   drc-windows

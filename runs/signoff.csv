@@ -13,7 +13,7 @@ tagger,interval_lane_product,1176
 tagger,latency_spread_cycles,0
 tagger,max_delays_ns,1
 tagger,period_ns,1
-tagger,power_mw,232.025
+tagger,power_mw,203.159
 tagger,setup_slack_ns,0.057752
 tagger,synth_cells,35369
 tagger,timed_endpoints,74739
@@ -29,7 +29,7 @@ tagger_tile,excepted_endpoints,0
 tagger_tile,exceptions,1
 tagger_tile,hold_slack_ns,0.008752
 tagger_tile,period_ns,1
-tagger_tile,power_mw,13.1668
+tagger_tile,power_mw,11.4959
 tagger_tile,setup_slack_ns,0.050393
 tagger_tile,synth_cells,46620
 tagger_tile,timed_endpoints,46369
