@@ -1,0 +1,128 @@
+DRC on further windows
+======================
+
+The sign-off command's drc check runs the kit's deck on a sample of
+10 um windows: 36 of the tile's 153 and 632 of the top's 3,160 in the
+release 1.0 run, drawn from its default seed. This run took the
+released layouts (commit 4dca57c, the DEFs and GDS of the release run)
+and ran the drc check alone on them again with other seeds, each into a
+folder of its own::
+
+   signoff run signoff/tagger_tile.toml --only drc --seed N -j 4 --out build/signoff/drc_tagger_tile_seedN
+   signoff run signoff/tagger.toml --only drc --seed N -j 4 --out build/signoff/drc_tagger_seedN
+
+Seeds 6 and 7 of the tile wrote to a folder outside build/signoff, so
+that no tile run there stood beside the tile's whole run of the same
+hours (Runs, Power and static drop at SS).
+
+The configuration was that of commit c5f8760, which changes only the
+power corner against 4dca57c. Every run passed its three items (the GDS
+holds every wire and cell of the database, and the deck ran with no
+judged marker).
+
+``scripts/drc_coverage.py`` reads each run's window files and report and
+prints the windows that the runs covered together. Two runs that draw the
+same window cut it the same way, so the script tells windows apart by the
+extents of their layers, to the database unit. It fails where a run's
+window count, files or marker list disagree, where one run holds two
+windows alike, or where the runs count different numbers of windows in
+the die. Given the tile's and the top's release runs together, it failed
+on the count, as it should. On the tile's runs it gave the same count as
+a first version that placed each window on the command's grid of 10 um
+windows instead (132 of 153); that version could not place every window
+of the top, whose windows at the spine and the SRAM hold only part of the
+layers.
+
+Tile
+----
+
+Seven further seeds (1 to 7), 583 to 906 s each at ``-j 4`` or ``-j 5``
+beside other runs::
+
+   $ python3 scripts/drc_coverage.py <release run> <seeds 1 to 7>
+   release10_tagger_tile: 36 windows (36 not in the runs before), 0 judged markers, 11394 stock markers (LIG.LISD.S.7 222, LIG.S.4-5 1951, M1.S.2 1969, M4.S.3 18, M4.S.4 8, M4.S.5 683, V0.S.1 57, V2.M3.AUX.2 2162, V4.M5.AUX.2 4324)
+   drc_tagger_tile_seed1: 36 windows (27 not in the runs before), 0 judged markers, 11334 stock markers (LIG.LISD.S.7 132, LIG.S.4-5 2112, M1.S.2 2138, M4.S.3 13, M4.S.4 5, M4.S.5 660, V0.S.1 34, V2.M3.AUX.2 2078, V4.M5.AUX.2 4162)
+   drc_tagger_tile_seed2: 36 windows (20 not in the runs before), 0 judged markers, 11397 stock markers (LIG.LISD.S.7 172, LIG.S.4-5 2202, M1.S.2 2306, M4.S.3 11, M4.S.4 5, M4.S.5 703, V0.S.1 46, V2.M3.AUX.2 1980, V4.M5.AUX.2 3972)
+   drc_tagger_tile_seed3: 36 windows (17 not in the runs before), 0 judged markers, 12515 stock markers (LIG.LISD.S.7 190, LIG.S.4-5 2342, M1.S.2 2383, M4.S.3 11, M4.S.4 7, M4.S.5 668, V0.S.1 50, V2.M3.AUX.2 2288, V4.M5.AUX.2 4576)
+   drc_tagger_tile_seed4: 36 windows (11 not in the runs before), 0 judged markers, 11763 stock markers (LIG.LISD.S.7 116, LIG.S.4-5 2055, M1.S.2 2132, M4.S.3 8, M4.S.4 6, M4.S.5 770, V0.S.1 34, V2.M3.AUX.2 2214, V4.M5.AUX.2 4428)
+   drc_tagger_tile_seed5: 36 windows (7 not in the runs before), 0 judged markers, 12084 stock markers (LIG.LISD.S.7 180, LIG.S.4-5 2224, M1.S.2 2282, M4.S.3 12, M4.S.4 8, M4.S.5 677, V0.S.1 51, V2.M3.AUX.2 2214, V4.M5.AUX.2 4436)
+   drc_tagger_tile_seed6: 36 windows (9 not in the runs before), 0 judged markers, 11958 stock markers (LIG.LISD.S.7 68, LIG.S.4-5 2331, M1.S.2 2432, M4.S.3 13, M4.S.4 5, M4.S.5 768, V0.S.1 19, V2.M3.AUX.2 2106, V4.M5.AUX.2 4216)
+   drc_tagger_tile_seed7: 36 windows (5 not in the runs before), 0 judged markers, 11687 stock markers (LIG.LISD.S.7 64, LIG.S.4-5 2264, M1.S.2 2359, M4.S.3 13, M4.S.4 9, M4.S.5 635, V0.S.1 16, V2.M3.AUX.2 2107, V4.M5.AUX.2 4220)
+   drc coverage: 132 of 153 windows in 8 runs (86.3%)
+
+Top
+---
+
+Two further seeds (1 and 2), 13,631 and 13,810 s each at ``-j 4``, side by
+side and beside other runs. A third was started and stopped after 57
+minutes, when it was clear that it would not end in time::
+
+   $ python3 scripts/drc_coverage.py <release run> <seeds 1 and 2>
+   release10_tagger: 632 windows (632 not in the runs before), 0 judged markers, 276572 stock markers (GATE.ACTIVE.S.4 3, LIG.LISD.S.7 1360, LIG.S.4-5 31694, M1.S.2 32988, M4.S.3 112, M4.S.4 78, M4.S.5 9725, M5.S.5 1601, V0.S.1 382, V2.M3.AUX.2 40078, V4.M5.AUX.2 81111, V5.M6.AUX.2 35303, V6.M7.AUX.2 15928, V7.M8.AUX.2 26209)
+   drc_tagger_seed1: 632 windows (337 not in the runs before), 0 judged markers, 270647 stock markers (GATE.ACTIVE.S.4 3, LIG.LISD.S.7 1168, LIG.S.4-5 30582, M1.S.2 31859, M4.S.3 143, M4.S.4 81, M4.S.5 9784, M5.S.5 1611, V0.S.1 330, V2.M3.AUX.2 39316, V4.M5.AUX.2 80094, V5.M6.AUX.2 34588, V6.M7.AUX.2 15841, V7.M8.AUX.2 25247)
+   drc_tagger_seed2: 632 windows (259 not in the runs before), 0 judged markers, 274697 stock markers (GATE.ACTIVE.S.4 3, LIG.LISD.S.7 1384, LIG.S.4-5 31096, M1.S.2 32371, M4.S.3 103, M4.S.4 59, M4.S.5 9667, M5.S.5 1630, V0.S.1 379, V2.M3.AUX.2 40378, V4.M5.AUX.2 81646, V5.M6.AUX.2 34301, V6.M7.AUX.2 15948, V7.M8.AUX.2 25732)
+   drc coverage: 1228 of 3160 windows in 3 runs (38.9%)
+
+The draws overlap far more than random draws of 632 in 3,160 would (295
+and 373 windows against about 126 expected), so the command's sample is
+not uniform over the die; the tile's draws overlap as random ones would.
+
+
+Markers
+-------
+
+No run found a judged marker, so nothing in the flow was changed. Every
+marker that the deck wrote lies in a rule that the command does not judge
+because stock blocks break it too. The counts by rule of each run are in
+the lines above. The rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What it asks
+     - Tile
+     - Top
+   * - ``GATE.ACTIVE.S.4``
+     - horizontal spacing of ACTIVE and GATE, 9 nm
+     - none
+     - 3 in each run
+   * - ``LIG.LISD.S.7``
+     - corner-to-corner spacing of LISD and LIG on different nets, 15 nm
+     - 64 to 222
+     - 1,168 to 1,384
+   * - ``LIG.S.4-5``
+     - spacing of two LIG edges of 24 nm or less, 31 nm
+     - 1,951 to 2,342
+     - 30,582 to 31,694
+   * - ``M1.S.2``
+     - M1 spacing where one edge is over 36 nm, 25 nm
+     - 1,969 to 2,432
+     - 31,859 to 32,988
+   * - ``M4.S.3``, ``M4.S.4``
+     - M4 tip-to-tip spacing on adjacent tracks, 40 nm
+     - 14 to 26
+     - 162 to 224
+   * - ``M4.S.5``, ``M5.S.5``
+     - parallel run length of two wires on adjacent tracks, 44 nm
+     - 635 to 770 (M4)
+     - 9,667 to 9,784 (M4), 1,601 to 1,630 (M5)
+   * - ``V0.S.1``
+     - V0 spacing on parallel M1 tracks when not aligned, 27 nm
+     - 16 to 57
+     - 330 to 382
+   * - ``V2.M3.AUX.2`` to ``V7.M8.AUX.2``
+     - a via exactly as wide as the metal above it, across that metal
+     - V2 and V4 only, 5,952 to 6,864
+     - V2, V4 to V7, 195,086 to 198,629
+
+Where these markers lie, and whether they come from the kit's cells, the
+router or the power grid, was not looked at, because the command does
+not judge them.
+
+Not run
+-------
+
+The tile's 21 other windows and the top's 1,932 were not run, and the top
+had two further seeds where three were planned. The judged figure
+(``drc_violations``) was 0 in every run.
