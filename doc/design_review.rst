@@ -166,13 +166,13 @@ test or run in this repository that covers it. Test names are the testbench's ru
        The rail limit and its 1%/2% split have no source outside the
        section.
      - high
-     - The section states that the sign-off analysis and all its figures
-       are at TT (0.7 V), and derives SS by arithmetic: the tile's
-       13.17 mW becomes about 11.3 mW, so the drop in percent is about
-       1.06 times that at TT, and the top's 2% holds at SS below 1.88% at
-       TT. This is not measured. The limit and its split stay in the
-       section.
-     - Floorplan, Power grid (arithmetic only)
+     - The section first stated that the sign-off analysis and all its
+       figures were at TT (0.7 V) and derived SS by arithmetic (the
+       tile's 13.17 mW about 11.3 mW at SS). Power and drop are now
+       judged at SS at both levels: the tile measured 11.50 mW and the top
+       1.84% on VDD and 1.73% on VSS, and the section gives these beside
+       the TT figures. The limit and its split stay in the section.
+     - Floorplan, Power grid; Runs, Power and static drop at SS
    * - PG-8
      - No measured drop was given for the grid with the centre pairs. The
        10 mV was the open estimate scaled by ratios taken on another grid

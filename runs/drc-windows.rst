@@ -12,8 +12,8 @@ folder of its own::
    signoff run signoff/tagger.toml --only drc --seed N -j 4 --out build/signoff/drc_tagger_seedN
 
 Seeds 6 and 7 of the tile wrote to a folder outside build/signoff, so
-that no tile run there stood beside the tile's whole run of the same
-hours (Runs, Power and static drop at SS).
+that the top's power and ir run, then under way, found no other tile run
+there (Runs, Power and static drop at SS).
 
 The configuration was that of commit c5f8760, which changes only the
 power corner against 4dca57c. Every run passed its three items (the GDS

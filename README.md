@@ -26,7 +26,9 @@ drew the pictures; `make handoff` then built the hand-off views in the
 same clone. Both layouts are byte for byte those of the closure run's
 tile and the centre-strap run's top (runs/closure-run,
 runs/top-power-grid), whose recorded figures the release run's record
-check compared within the command's tolerances (2% of most figures).
+check compared within the command's tolerances (2% of most figures). The locked limits now judge power and static drop at SS,
+so the rows marked SS come from the SS record runs on the same layouts
+(runs/power-ss), with release 1.0's typical-corner figures beside them.
 
 | Target | Specification | Measured (release run unless named) |
 | --- | --- | --- |
@@ -40,12 +42,12 @@ check compared within the command's tolerances (2% of most figures).
 | Flat top with tiles | same targets | +44.0 ps setup SS, +23.3 ps hold SS, +8.8 ps hold FF, both modes (`make signoff-own`) |
 | Tile clock tree | skew and clock-pin slew (60 ps) | own script: 14.1 ps skew, 46.7 ps slew at SS |
 | Top clock | skew at the port registers | clk spread 52.4 ps over all 159,521 register clock pins (flat, SS) |
-| Static IR drop | 1% in the tile, 2% at the top | tile 0.25% VDD, 0.29% VSS; top 1.71% VDD, 1.61% VSS at the tiles' pins, 1.07% at the SRAM; grid budget 0.73% VDD, 0.87% VSS (at TT 0.7 V, see Open) |
-| Power | | tile 13.17 mW; top 232.0 mW with the tiles and the SRAM's 3 mW (TT, workload run) |
+| Static IR drop at SS | 1% in the tile, 2% at the top | SS record runs: tile 0.25% VDD, 0.28% VSS; top 1.84% VDD, 1.73% VSS (11.6 mV at `u_tile_14`); grid budget 0.79% VDD, 0.93% VSS. Release 1.0 at TT (0.7 V): tile 0.25%, 0.29%; top 1.71%, 1.61% at the tiles' pins, 1.07% at the SRAM |
+| Power at SS | | SS record runs: tile 11.50 mW; top 203.2 mW with the tiles and the SRAM's 3 mW (workload run). Release 1.0 at TT: 13.17 and 232.0 mW |
 | SLVT share | at most 25% | tile 7.0%, top 0% |
 | Tile outline | 2:1 at 58%, at most 13,300 um2 | 81.432 x 162.864 um (13,262 um2), 58.1% at floorplan |
 | Top outline | 2:1, channels at most 12 um, at most 311,700 um2 | 789.48 x 394.74 um (311,639 um2), channels 6.048 um |
-| DRC, LVS, equivalence | kit deck, no open or short | pass at both levels (the top's equivalence with the 8,537 macro inputs) |
+| DRC, LVS, equivalence | kit deck, no open or short | pass at both levels (the top's equivalence with the 8,537 macro inputs); DRC on further windows (7 more seeds in the tile, 2 at the top) with no judged marker; the top's netlists proved equal to the RTL with tiles and SRAM as black boxes (`make top-eqcheck`, 18 and 21 s) |
 | Mutants | at least 85%, control at least 70% | tile 93.3% and 80% control; top 86.7% and 85% control |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, both levels | `make handoff`: 9 views of each level pass their check |
@@ -60,9 +62,11 @@ checkout by one `make signoff` with a scripted ECO stage at the top,
 SIGNOFF PASS with the release bars at both levels from that one call
 (release run), flat timing of the top with its tiles at SS and FF in
 both modes, the project's own measurements (`make signoff-own`: scan
-shift through all chains of both levels, reset from X, SLVT share, stage
-slack, cloning record of both levels, tile clock tree at three corners,
-flat timing, the grid budget, floorplans; 18 of 18 pass), the hand-off
+shift through all chains of both levels, reset from X, the top's
+equivalence proof, the bench runs outside the sign-off list, SLVT share,
+stage slack, cloning record of both levels, tile clock tree at three
+corners, flat timing, the grid budget at SS, floorplans; 23 of 23 pass on the released layouts at 5bccd4c), power and
+static drop measured at SS at both levels (runs/power-ss), the hand-off
 views (`make handoff`) and the integration notes.
 
 **RTL freeze** is declared as of commit 1c2b494, the RTL's last change
@@ -78,7 +82,7 @@ Open:
   (runs/power-ss).
 - The DRC deck ran on the sign-off command's sample of 10 um windows, and
   again on the released layouts with further seeds (runs/drc-windows):
-  DRC_COVERAGE. No judged marker was found; the other windows were not
+  132 of the tile's 153 windows in eight runs and 1,228 of the top's 3,160 in three. No judged marker was found; the other windows were not
   run.
 - The sign-off analysis takes the wires' resistance from the kit at no
   particular temperature, so the drop in the wires at 100 C is not
@@ -111,6 +115,14 @@ left unsigned by the sign-off command; the items under Open above are
 what its checks do not cover or cover only in part. The records of the
 run (this README, runs/, the sign-off excerpts) were committed after that
 commit and change no file that the build reads.
+
+Release 1.1 has not been made yet. Against 1.0 it judges power and
+static drop at SS at both levels, counts each tile at the tile's own
+run's power instead of a stated 13.167 mW, adds the top's equivalence
+proof and the bench runs outside the sign-off list (DROPS saturation,
+resets in register transfers) to `make signoff-own` and CI, and runs the
+grid budget at SS. The RTL and the flow's layout scripts are unchanged.
+Release 1.0 stays buildable from its commit.
 
 ## Using it
 
