@@ -13,7 +13,8 @@ This run measured both levels again at SS on the released layouts
 (commit 4dca57c's DEFs and GDS, from the release run's clone), with the
 configuration of commit c5f8760, which differs from 4dca57c only in the
 power corner and in the stated tile power. Each run wrote its figures
-with ``--record``.
+with ``--record``, into the command's default folder
+(build/signoff/NAME), because the top's run reads the tile's run there.
 
 Runs
 ----
@@ -24,11 +25,11 @@ Runs
 2. The top's ``--only power,ir`` run then counted each tile with the
    13.17 mW of the release run's tile report, which still lay under
    build/signoff beside the new one. With that folder moved away it
-   counted the tiles at their Liberty's leakage alone ("the power of
-   tagger_tile ... is only what Liberty and power.macro_mw state"),
-   because the top takes a tile's power only from a whole run, not from an
-   ``--only`` run. Both top runs were stopped at the power check, and
-   their figures were not recorded.
+   counted the tiles at what their Liberty states alone ("the power of
+   tagger_tile ... is only what Liberty and power.macro_mw state"). As
+   far as these runs show, the top takes a tile's power from a whole run
+   of the tile and not from an ``--only`` run. Both top runs were stopped
+   after the power check, and their figures were not recorded.
 3. ``signoff run signoff/tagger_tile.toml --record -j 8``: the tile's whole
    sign-off at SS, SIGNOFF PASS with 26 checks in 5,307 s. Of the 16
    figures it wrote, only ``power_mw`` differs from the release's record.
