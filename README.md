@@ -26,9 +26,10 @@ drew the pictures; `make handoff` then built the hand-off views in the
 same clone. Both layouts are byte for byte those of the closure run's
 tile and the centre-strap run's top (runs/closure-run,
 runs/top-power-grid), whose recorded figures the release run's record
-check compared within the command's tolerances (2% of most figures). The locked limits now judge power and static drop at SS,
-so the rows marked SS come from the SS record runs on the same layouts
-(runs/power-ss), with release 1.0's typical-corner figures beside them.
+check compared within the command's tolerances (2% of most figures). The
+locked limits now judge power and static drop at SS, so the rows marked
+SS come from the SS record runs on the same layouts (runs/power-ss),
+with release 1.0's typical-corner figures beside them.
 
 | Target | Specification | Measured (release run unless named) |
 | --- | --- | --- |
@@ -65,9 +66,10 @@ both modes, the project's own measurements (`make signoff-own`: scan
 shift through all chains of both levels, reset from X, the top's
 equivalence proof, the bench runs outside the sign-off list, SLVT share,
 stage slack, cloning record of both levels, tile clock tree at three
-corners, flat timing, the grid budget at SS, floorplans; 23 of 23 pass on the released layouts at 5bccd4c), power and
-static drop measured at SS at both levels (runs/power-ss), the hand-off
-views (`make handoff`) and the integration notes.
+corners, flat timing, the grid budget at SS, floorplans; 23 of 23 pass
+on the released layouts at 5bccd4c), power and static drop measured at
+SS at both levels (runs/power-ss), the hand-off views (`make handoff`)
+and the integration notes.
 
 **RTL freeze** is declared as of commit 1c2b494, the RTL's last change
 (see the specification's RTL freeze section). From here on an RTL change
@@ -80,10 +82,11 @@ Open:
   grid budget at SS, has not been made yet: the figures above are release
   1.0's and, where marked SS, those of the SS record runs
   (runs/power-ss).
-- The DRC deck ran on the sign-off command's sample of 10 um windows, and
-  again on the released layouts with further seeds (runs/drc-windows):
-  132 of the tile's 153 windows in eight runs and 1,228 of the top's 3,160 in three. No judged marker was found; the other windows were not
-  run.
+- The DRC deck ran on the sign-off command's sample of 10 um windows,
+  and again on the released layouts with further seeds
+  (runs/drc-windows): 132 of the tile's 153 windows in eight runs and
+  1,228 of the top's 3,160 in three. No judged marker was found; the
+  other windows were not run.
 - The sign-off analysis takes the wires' resistance from the kit at no
   particular temperature, so the drop in the wires at 100 C is not
   measured.
