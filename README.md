@@ -151,13 +151,10 @@ places the top against the placed tile's views with its own checks and
 early sign-off, and proves the top's netlists equal to the RTL with the
 tiles and the SRAM as black boxes (`make top-eqcheck`).
 `CI_THREADS` (15 by default) is shared out between the two sign-off
-runs; the flow uses 8. A clean clone at e7bf1dc took 14.3 minutes at 15
-threads on an otherwise idle machine (9 of 9 steps pass). A clean clone
-at 4d266c6, with the two new steps, passed 11 of 11 in 33 minutes,
-niced, beside three DRC runs and a power run that kept the load near 20;
-it was not timed on an idle machine. The new steps took 36 s
-(`bench-own`) and 67 s (`top-eqcheck`) there, and the longest group is
-still the top's bench, coverage and mutants run.
+runs; the flow uses 8. A clean clone at a39b33d passed 11 of 11 steps
+in 13.9 minutes at 15 threads on an otherwise idle machine; the longest
+group is the top's bench, coverage and mutants run (834 s), and the two
+newest steps took 25 s (`bench-own`) and 31 s (`top-eqcheck`).
 
 The sign-off of the whole design, outside CI:
 
