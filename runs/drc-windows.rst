@@ -11,7 +11,7 @@ folder of its own::
    signoff run signoff/tagger_tile.toml --only drc --seed N -j 4 --out build/signoff/drc_tagger_tile_seedN
    signoff run signoff/tagger.toml --only drc --seed N -j 4 --out build/signoff/drc_tagger_seedN
 
-Seeds 6 and 7 of the tile wrote to a folder outside build/signoff, so
+Seeds 6 to 12 of the tile wrote to a folder outside build/signoff, so
 that the top's power and ir run, then under way, found no other tile run
 there (Runs, Power and static drop at SS).
 
@@ -21,25 +21,25 @@ holds every wire and cell of the database, and the deck ran with no
 judged marker).
 
 ``scripts/drc_coverage.py`` reads each run's window files and report and
-prints the windows that the runs covered together. Two runs that draw the
-same window cut it the same way, so the script tells windows apart by the
-extents of their layers, to the database unit. It fails where a run's
-window count, files or marker list disagree, where one run holds two
-windows alike, or where the runs count different numbers of windows in
-the die. Given the tile's and the top's release runs together, it failed
-on the count, as it should. On the tile's runs it gave the same count as
-a first version that placed each window on the command's grid of 10 um
-windows instead (132 of 153); that version could not place every window
-of the top, whose windows at the spine and the SRAM hold only part of the
-layers.
+prints the windows that the runs covered together. Two runs that draw
+the same window cut it the same way, so the script tells windows apart
+by the extents of their layers, to the database unit. It fails where a
+run's window count, files or marker list disagree, where one run holds
+two windows alike, or where the runs count different numbers of windows
+in the die. Given the tile's and the top's release runs together, it
+failed on the count, as it should. On the tile's runs it gave the same
+count as a first version that placed each window on the command's grid
+of 10 um windows instead (132 of 153 in the first eight runs); that
+version could not place every window of the top, whose windows at the
+spine and the SRAM hold only part of the layers.
 
 Tile
 ----
 
-Seven further seeds (1 to 7), 583 to 906 s each at ``-j 4`` or ``-j 5``
+Twelve further seeds (1 to 12), 583 to 906 s each at ``-j 3`` to ``-j 5``
 beside other runs::
 
-   $ python3 scripts/drc_coverage.py <release run> <seeds 1 to 7>
+   $ python3 scripts/drc_coverage.py <release run> <seeds 1 to 12>
    release10_tagger_tile: 36 windows (36 not in the runs before), 0 judged markers, 11394 stock markers (LIG.LISD.S.7 222, LIG.S.4-5 1951, M1.S.2 1969, M4.S.3 18, M4.S.4 8, M4.S.5 683, V0.S.1 57, V2.M3.AUX.2 2162, V4.M5.AUX.2 4324)
    drc_tagger_tile_seed1: 36 windows (27 not in the runs before), 0 judged markers, 11334 stock markers (LIG.LISD.S.7 132, LIG.S.4-5 2112, M1.S.2 2138, M4.S.3 13, M4.S.4 5, M4.S.5 660, V0.S.1 34, V2.M3.AUX.2 2078, V4.M5.AUX.2 4162)
    drc_tagger_tile_seed2: 36 windows (20 not in the runs before), 0 judged markers, 11397 stock markers (LIG.LISD.S.7 172, LIG.S.4-5 2202, M1.S.2 2306, M4.S.3 11, M4.S.4 5, M4.S.5 703, V0.S.1 46, V2.M3.AUX.2 1980, V4.M5.AUX.2 3972)
@@ -48,7 +48,15 @@ beside other runs::
    drc_tagger_tile_seed5: 36 windows (7 not in the runs before), 0 judged markers, 12084 stock markers (LIG.LISD.S.7 180, LIG.S.4-5 2224, M1.S.2 2282, M4.S.3 12, M4.S.4 8, M4.S.5 677, V0.S.1 51, V2.M3.AUX.2 2214, V4.M5.AUX.2 4436)
    drc_tagger_tile_seed6: 36 windows (9 not in the runs before), 0 judged markers, 11958 stock markers (LIG.LISD.S.7 68, LIG.S.4-5 2331, M1.S.2 2432, M4.S.3 13, M4.S.4 5, M4.S.5 768, V0.S.1 19, V2.M3.AUX.2 2106, V4.M5.AUX.2 4216)
    drc_tagger_tile_seed7: 36 windows (5 not in the runs before), 0 judged markers, 11687 stock markers (LIG.LISD.S.7 64, LIG.S.4-5 2264, M1.S.2 2359, M4.S.3 13, M4.S.4 9, M4.S.5 635, V0.S.1 16, V2.M3.AUX.2 2107, V4.M5.AUX.2 4220)
-   drc coverage: 132 of 153 windows in 8 runs (86.3%)
+   drc_tagger_tile_seed8: 36 windows (3 not in the runs before), 0 judged markers, 12240 stock markers (LIG.LISD.S.7 112, LIG.S.4-5 2483, M1.S.2 2555, M4.S.3 6, M4.S.4 4, M4.S.5 724, V0.S.1 30, V2.M3.AUX.2 2108, V4.M5.AUX.2 4218)
+   drc_tagger_tile_seed9: 36 windows (7 not in the runs before), 0 judged markers, 11406 stock markers (LIG.LISD.S.7 124, LIG.S.4-5 2160, M1.S.2 2286, M4.S.3 9, M4.S.4 7, M4.S.5 752, V0.S.1 37, V2.M3.AUX.2 2009, V4.M5.AUX.2 4022)
+   drc_tagger_tile_seed10: 36 windows (2 not in the runs before), 0 judged markers, 11595 stock markers (LIG.LISD.S.7 114, LIG.S.4-5 2120, M1.S.2 2188, M4.S.3 4, M4.S.4 2, M4.S.5 776, V0.S.1 29, V2.M3.AUX.2 2118, V4.M5.AUX.2 4244)
+   drc_tagger_tile_seed11: 36 windows (2 not in the runs before), 0 judged markers, 12383 stock markers (LIG.LISD.S.7 104, LIG.S.4-5 2404, M1.S.2 2472, M4.S.3 8, M4.S.4 6, M4.S.5 775, V0.S.1 32, V2.M3.AUX.2 2194, V4.M5.AUX.2 4388)
+   drc_tagger_tile_seed12: 36 windows (0 not in the runs before), 0 judged markers, 11816 stock markers (LIG.LISD.S.7 112, LIG.S.4-5 2297, M1.S.2 2353, M4.S.3 7, M4.S.4 5, M4.S.5 720, V0.S.1 32, V2.M3.AUX.2 2092, V4.M5.AUX.2 4198)
+   drc coverage: 146 of 153 windows in 13 runs (95.4%)
+
+The last seeds add few windows, since the draws repeat the ones already
+run; the seven windows not drawn were not run.
 
 Top
 ---
@@ -93,19 +101,19 @@ the lines above. The rules:
      - 1,168 to 1,384
    * - ``LIG.S.4-5``
      - spacing of two LIG edges of 24 nm or less, 31 nm
-     - 1,951 to 2,342
+     - 1,951 to 2,483
      - 30,582 to 31,694
    * - ``M1.S.2``
      - M1 spacing where one edge is over 36 nm, 25 nm
-     - 1,969 to 2,432
+     - 1,969 to 2,555
      - 31,859 to 32,988
    * - ``M4.S.3``, ``M4.S.4``
      - M4 tip-to-tip spacing on adjacent tracks, 40 nm
-     - 14 to 26
+     - 6 to 26
      - 162 to 224
    * - ``M4.S.5``, ``M5.S.5``
      - parallel run length of two wires on adjacent tracks, 44 nm
-     - 635 to 770 (M4)
+     - 635 to 776 (M4)
      - 9,667 to 9,784 (M4), 1,601 to 1,630 (M5)
    * - ``V0.S.1``
      - V0 spacing on parallel M1 tracks when not aligned, 27 nm
@@ -123,6 +131,6 @@ not judge them.
 Not run
 -------
 
-The tile's 21 other windows and the top's 1,932 were not run, and the top
+The tile's 7 other windows and the top's 1,932 were not run, and the top
 had two further seeds where three were planned. The judged figure
 (``drc_violations``) was 0 in every run.

@@ -48,7 +48,7 @@ with release 1.0's typical-corner figures beside them.
 | SLVT share | at most 25% | tile 7.0%, top 0% |
 | Tile outline | 2:1 at 58%, at most 13,300 um2 | 81.432 x 162.864 um (13,262 um2), 58.1% at floorplan |
 | Top outline | 2:1, channels at most 12 um, at most 311,700 um2 | 789.48 x 394.74 um (311,639 um2), channels 6.048 um |
-| DRC, LVS, equivalence | kit deck, no open or short | pass at both levels (the top's equivalence with the 8,537 macro inputs); DRC on further windows (7 more seeds in the tile, 2 at the top) with no judged marker; the top's netlists proved equal to the RTL with tiles and SRAM as black boxes (`make top-eqcheck`, 18 and 21 s) |
+| DRC, LVS, equivalence | kit deck, no open or short | pass at both levels (the top's equivalence with the 8,537 macro inputs); DRC on further windows (12 more seeds in the tile, 2 at the top) with no judged marker; the top's netlists proved equal to the RTL with tiles and SRAM as black boxes (`make top-eqcheck`, 18 and 21 s) |
 | Mutants | at least 85%, control at least 70% | tile 93.3% and 80% control; top 86.7% and 85% control |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, both levels | `make handoff`: 9 views of each level pass their check |
@@ -84,7 +84,7 @@ Open:
   (runs/power-ss).
 - The DRC deck ran on the sign-off command's sample of 10 um windows,
   and again on the released layouts with further seeds
-  (runs/drc-windows): 132 of the tile's 153 windows in eight runs and
+  (runs/drc-windows): 146 of the tile's 153 windows in 13 runs and
   1,228 of the top's 3,160 in three. No judged marker was found; the
   other windows were not run.
 - The sign-off analysis takes the wires' resistance from the kit at no
