@@ -30,8 +30,8 @@ in the die. Given the tile's and the top's release runs together, it
 failed on the count, as it should. On the tile's runs it gave the same
 count as a first version that placed each window on the command's grid
 of 10 um windows instead (132 of 153 in the first eight runs); that
-version could not place every window of the top, whose windows at the
-spine and the SRAM hold only part of the layers.
+version could not place every window of the top, where some windows
+fill only part of their extent on some layers.
 
 Tile
 ----
