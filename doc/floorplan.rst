@@ -101,8 +101,8 @@ and static drop at SS), so the top's own logic with the SRAM draws about
 (18.8 mA) and the top 232.5 mW, 332 mA a rail, in the closure run (Runs,
 Closure run). The tile's dynamic power falls with the supply at SS while
 its leakage rises from 0.11 to 0.87 mW, so the current changes little
-between the corners and the drop in percent rises by about the supply's
-ratio. The tiles cover two thirds of the die and draw about 90% of the
+between the corners and the drop in percent rises by about 8% at the
+top. The tiles cover two thirds of the die and draw about 90% of the
 current, at 1.4 uA per um2. The top's own rows and the SRAM draw the rest
 at about 0.3 uA per um2.
 
@@ -146,18 +146,18 @@ on M6 (fed every 21.6 um) and 0.1 mV on M7 (fed every 6 um).
 The mesh is fed at fixed points that stand for the chip grid above the
 block, and not along every strap. They are a checkerboard of VDD and VSS
 bumps 43.2 um apart, centred on the die, each a 10.8 um pad that lands on
-the M9 straps of its net beneath it: 17 columns by 9 rows from
-(49.14, 24.57) to (740.34, 370.17) um on the 789.48 x 394.74 um die, VDD
-at the centre and at every position whose column and row, counted from
-the centre, add up to an even number. That makes 77 VDD bumps of 4.31 mA
-and 76 VSS bumps of 4.37 mA on average at TT (4.19 and 4.24 mA at SS), with VDD on all four corners of
-the array. The points furthest from a bump of their net are the die's
-corners for VSS (83.7 um, from the corner at the origin to the bump at
-(49.14, 67.77) um) and, for VDD, the west and east edges level with the
-outer columns' VSS bumps (65.4 um). The bump pitch is 7.14 strap
-pitches, so a pad lies over one or two M9 straps of its net, depending on
-its column. The configuration's feed points include each of them, as five
-points along every strap under a pad.
+the M9 straps of its net beneath it: 17 columns by 9 rows from (49.14,
+24.57) to (740.34, 370.17) um on the 789.48 x 394.74 um die, VDD at the
+centre and at every position whose column and row, counted from the
+centre, add up to an even number. That makes 77 VDD bumps of 4.31 mA and
+76 VSS bumps of 4.37 mA on average at TT (4.19 and 4.24 mA at SS), with
+VDD on all four corners of the array. The points furthest from a bump of
+their net are the die's corners for VSS (83.7 um, from the corner at the
+origin to the bump at (49.14, 67.77) um) and, for VDD, the west and east
+edges level with the outer columns' VSS bumps (65.4 um). The bump pitch is
+7.14 strap pitches, so a pad lies over one or two M9 straps of its net,
+depending on its column. The configuration's feed points include each of
+them, as five points along every strap under a pad.
 
 The first grid had 45 VDD and 36 VSS points on an 86.4 um lattice (9
 columns by 5 rows and 9 by 4), each on a single 1.6 um strap, with straps
@@ -166,17 +166,17 @@ every 43.2 um. Its sign-off run read 128 mV on VDD and 113 mV on VSS
 31.6 um of one M9 strap, which alone lost about 88 mV (Runs, Top power
 grid), and the VSS points stood 86 um from the die's west and south edges.
 
-``scripts/grid_budget.py`` solves the M8 and M9 mesh as a sheet, with
-each tile's current spread over its outline, the top's own current over
-the rest of the die and every bump pad held at the supply. It adds the M5,
-V5, M6 and M7 drops for current drawn evenly along the tile's stripes,
-without the centre pairs. It takes both powers from the recorded
-sign-off figures (runs/signoff.csv) and runs at SS, 0.63 V, in ``make
-signoff-own``. Its worst points are the die's corners on VSS and the west
-edge on VDD. The figures come from the closure run's own checks at TT
-(each tile 18.8 mA, the top's own logic 31 mA), from the SS record runs'
-figures at SS (each tile 18.2 mA, the top's own logic 30.5 mA) and, for the first grid, from the
-rebuild (Runs, Top power grid):
+``scripts/grid_budget.py`` solves the M8 and M9 mesh as a sheet, with each
+tile's current spread over its outline, the top's own current over the
+rest of the die and every bump pad held at the supply. It adds the M5, V5,
+M6 and M7 drops for current drawn evenly along the tile's stripes, without
+the centre pairs. It takes both powers from the recorded sign-off figures
+(runs/signoff.csv) and runs at SS, 0.63 V, in ``make signoff-own``. Its
+worst points are the die's corners on VSS and the west edge on VDD. The
+figures come from the closure run's own checks at TT (each tile 18.8 mA,
+the top's own logic 31 mA), from the SS record runs' figures at SS (each
+tile 18.2 mA, the top's own logic 30.5 mA) and, for the first grid, from
+the rebuild (Runs, Top power grid):
 
 .. list-table::
    :header-rows: 1
@@ -254,9 +254,9 @@ the centre-strap run (Runs, Top power grid):
      - not built
      - not built
 
-At SS the released grid with the centre pairs measured 11.6 mV (1.84%) on VDD and 10.9 mV (1.73%) on VSS,
-both at ``u_tile_14``, the node of the TT figures
-(Runs, Power and static drop at SS).
+At SS the released grid with the centre pairs measured 11.6 mV (1.84%) on
+VDD and 10.9 mV (1.73%) on VSS, both at ``u_tile_14``, the node of the TT
+figures (Runs, Power and static drop at SS).
 
 The estimate read 0.82 and 0.85 of the sign-off figures without the
 pairs and 0.66 and 0.65 with them, so it ranks grids but does not replace

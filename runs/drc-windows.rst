@@ -24,14 +24,16 @@ judged marker).
 prints the windows that the runs covered together. Two runs that draw
 the same window cut it the same way, so the script tells windows apart
 by the extents of their layers, to the database unit. It fails where a
-run's window count, files or marker list disagree, where one run holds
-two windows alike, or where the runs count different numbers of windows
-in the die. Given the tile's and the top's release runs together, it
-failed on the count, as it should. On the tile's runs it gave the same
-count as a first version that placed each window on the command's grid
-of 10 um windows instead (132 of 153 in the first eight runs); that
-version could not place every window of the top, where some windows
-fill only part of their extent on some layers.
+run's window count and files disagree, where a marker line is not a rule
+and a box, where one run holds two windows alike, or where the runs
+count different numbers of windows in the die. Given the tile's and the
+top's release runs together, it failed on the count, as it should. With
+a marker line cut short in a copy of a run, it failed on that line. On
+the tile's runs it gave the same count as a first version that placed
+each window on the command's grid of 10 um windows instead (132 of 153
+in the first eight runs); that version could not place every window of
+the top, where some windows fill only part of their extent on some
+layers.
 
 Tile
 ----

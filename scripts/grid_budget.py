@@ -136,7 +136,7 @@ def main():
         if not args.record:
             parser.error("give --tile-mw and --top-mw, or --record")
         args.tile_mw, args.top_mw = recorded_power(args.record, "tagger", "tagger_tile", len(boxes))
-    tile_amps = 16 * args.tile_mw / 1000 / args.volts
+    tile_amps = len(boxes) * args.tile_mw / 1000 / args.volts
     rest_amps = args.top_mw / 1000 / args.volts
     tile_density = args.tile_mw / 1000 / args.volts / (tile_w * tile_h)
     mesh_width = args.mesh_width or s["mesh_width"]
@@ -151,8 +151,8 @@ def main():
     m6 = strap_drop(tile_density, s["m6_pitch"], s["m7_pitch"], ohms["M6"], s["m6_width"])
     m7 = strap_drop(tile_density, s["m7_pitch"], mesh_pitch, ohms["M7"], s["m7_width"])
     sheet = ohms["M8"] * mesh_pitch / mesh_width
-    print("supply %.0f mA at %.2f V: 16 tiles x %.2f mW, top and SRAM %.1f mW"
-          % ((tile_amps + rest_amps) * 1000, args.volts, args.tile_mw, args.top_mw))
+    print("supply %.0f mA at %.2f V: %d tiles x %.2f mW, top and SRAM %.1f mW"
+          % ((tile_amps + rest_amps) * 1000, args.volts, len(boxes), args.tile_mw, args.top_mw))
     print("M5 tile stripes %.3f um every %.1f um, fed every %.1f um: %.2f mV" % (tile["stripe_width"], tile["stripe_pitch"], s["m6_pitch"], m5 * 1000))
     print("M5 to M6 vias of %d cuts, %.0f uA each: %.2f mV" % (args.v5_cuts, v5 / args.v5_ohms * args.v5_cuts * 1e6, v5 * 1000))
     print("M6 straps %.3f um every %.1f um, fed every %.1f um: %.2f mV" % (s["m6_width"], s["m6_pitch"], s["m7_pitch"], m6 * 1000))
