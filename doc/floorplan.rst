@@ -90,13 +90,13 @@ The 3% static drop per rail is shared as 1% inside the tile and 2% at the
 top, so at SS (0.63 V) the top's grid may lose at most 12.6 mV between the
 chip's bumps and any node at the top, the tiles' supply pins and the top's
 own cells alike. The sign-off analysis judges power and static drop at
-SS, as the specification's targets hold there. Release 1.0 measured them
-at the typical corner (0.7 V), and both sets of figures are given below,
-each with its run.
+SS, as the specification's targets hold there, from release 1.1 on.
+Release 1.0 measured them at the typical corner (0.7 V), and both sets of
+figures are given below, each with its run.
 
 The grid starts from the current it carries. At SS a tile draws 11.50 mW
 (18.2 mA) and the whole top 203.2 mW in the SS record runs (Runs, Power
-and static drop at SS), so the top's own logic with the SRAM draws about
+and static drop at SS) and in the release 1.1 run (Runs, Release 1.1), so the top's own logic with the SRAM draws about
 19.2 mW and the block 322 mA a rail. At TT a tile drew 13.167 mW
 (18.8 mA) and the top 232.5 mW, 332 mA a rail, in the closure run (Runs,
 Closure run). The tile's dynamic power falls with the supply at SS while

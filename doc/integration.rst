@@ -8,8 +8,10 @@ needs to place, connect, time and test it. Figures come from the routed
 layouts of the closure run (Runs, Closure run) unless a run is named.
 Release 1.0 (Runs, Release 1.0) has the same tile layout and the
 centre-strap top (Runs, Top power grid) byte for byte in its DEFs, so
-the figures of those runs stand for it; its hand-off views were built by
-``make handoff`` from the release run's layouts.
+the figures of those runs stand for it; release 1.1 (Runs, Release 1.1)
+has release 1.0's DEFs and GDS files byte for byte. The hand-off views
+of each release were built by ``make handoff`` from its release run's
+layouts.
 
 Hand-off views
 --------------
@@ -102,7 +104,8 @@ chip must provide them as stated (Floorplan, Power grid):
        cuts to each strap
    * - Current
      - 322 mA a rail at 203.2 mW at SS (0.63 V, the SS record runs, Runs,
-       Power and static drop at SS), 4.2 mA a bump on average; at TT
+       Power and static drop at SS, and the release 1.1 run), 4.2 mA a
+       bump on average; at TT
        (0.7 V) 331 mA at 232.0 mW in release 1.0
    * - Drop
      - the block's analysis holds each bump at the supply: the chip's own

@@ -63,19 +63,24 @@ run; the seven windows not drawn were not run.
 Top
 ---
 
-Two further seeds (1 and 2), 13,631 and 13,810 s each at ``-j 4``, side by
-side and beside other runs. A third was started and stopped after 57
-minutes, when it was clear that it would not end in time::
+Three further seeds. Seeds 1 and 2 took 13,631 and 13,810 s at ``-j 4``,
+side by side and beside other runs. A first run of seed 3 was stopped
+after 57 minutes, when it was clear that it would not end in time; seed 3
+was then run again from the start beside the release 1.1 run (Runs,
+Release 1.1) and took 10,109 s at ``-j 4``::
 
-   $ python3 scripts/drc_coverage.py <release run> <seeds 1 and 2>
+   $ python3 scripts/drc_coverage.py <release run> <seeds 1 to 3>
    release10_tagger: 632 windows (632 not in the runs before), 0 judged markers, 276572 stock markers (GATE.ACTIVE.S.4 3, LIG.LISD.S.7 1360, LIG.S.4-5 31694, M1.S.2 32988, M4.S.3 112, M4.S.4 78, M4.S.5 9725, M5.S.5 1601, V0.S.1 382, V2.M3.AUX.2 40078, V4.M5.AUX.2 81111, V5.M6.AUX.2 35303, V6.M7.AUX.2 15928, V7.M8.AUX.2 26209)
    drc_tagger_seed1: 632 windows (337 not in the runs before), 0 judged markers, 270647 stock markers (GATE.ACTIVE.S.4 3, LIG.LISD.S.7 1168, LIG.S.4-5 30582, M1.S.2 31859, M4.S.3 143, M4.S.4 81, M4.S.5 9784, M5.S.5 1611, V0.S.1 330, V2.M3.AUX.2 39316, V4.M5.AUX.2 80094, V5.M6.AUX.2 34588, V6.M7.AUX.2 15841, V7.M8.AUX.2 25247)
    drc_tagger_seed2: 632 windows (259 not in the runs before), 0 judged markers, 274697 stock markers (GATE.ACTIVE.S.4 3, LIG.LISD.S.7 1384, LIG.S.4-5 31096, M1.S.2 32371, M4.S.3 103, M4.S.4 59, M4.S.5 9667, M5.S.5 1630, V0.S.1 379, V2.M3.AUX.2 40378, V4.M5.AUX.2 81646, V5.M6.AUX.2 34301, V6.M7.AUX.2 15948, V7.M8.AUX.2 25732)
-   drc coverage: 1228 of 3160 windows in 3 runs (38.9%)
+   drc_tagger_seed3: 632 windows (230 not in the runs before), 0 judged markers, 272531 stock markers (GATE.ACTIVE.S.4 3, LIG.LISD.S.7 1160, LIG.S.4-5 30065, M1.S.2 31166, M4.S.3 113, M4.S.4 75, M4.S.5 9584, M5.S.5 1656, V0.S.1 317, V2.M3.AUX.2 39852, V4.M5.AUX.2 81063, V5.M6.AUX.2 35299, V6.M7.AUX.2 16353, V7.M8.AUX.2 25825)
+   drc coverage: 1458 of 3160 windows in 4 runs (46.1%)
 
-The draws overlap far more than random draws of 632 in 3,160 would (295
-and 373 windows against about 126 expected), so the command's sample is
-not uniform over the die; the tile's draws overlap as random ones would.
+The draws overlap far more than random draws of 632 in 3,160 would (seed
+1 shares 295 windows with the release run against about 126 expected,
+seed 2 373 with the two before against about 194, seed 3 402 with the
+three before against about 246), so the command's sample is not uniform
+over the die; the tile's draws overlap as random ones would.
 
 
 Markers
@@ -100,15 +105,15 @@ the lines above. The rules:
    * - ``LIG.LISD.S.7``
      - corner-to-corner spacing of LISD and LIG on different nets, 15 nm
      - 64 to 222
-     - 1,168 to 1,384
+     - 1,160 to 1,384
    * - ``LIG.S.4-5``
      - spacing of two LIG edges of 24 nm or less, 31 nm
      - 1,951 to 2,483
-     - 30,582 to 31,694
+     - 30,065 to 31,694
    * - ``M1.S.2``
      - M1 spacing where one edge is over 36 nm, 25 nm
      - 1,969 to 2,555
-     - 31,859 to 32,988
+     - 31,166 to 32,988
    * - ``M4.S.3``, ``M4.S.4``
      - M4 tip-to-tip spacing on adjacent tracks, 40 nm
      - 6 to 26
@@ -116,11 +121,11 @@ the lines above. The rules:
    * - ``M4.S.5``, ``M5.S.5``
      - parallel run length of two wires on adjacent tracks, 44 nm
      - 635 to 776 (M4)
-     - 9,667 to 9,784 (M4), 1,601 to 1,630 (M5)
+     - 9,584 to 9,784 (M4), 1,601 to 1,656 (M5)
    * - ``V0.S.1``
      - V0 spacing on parallel M1 tracks when not aligned, 27 nm
      - 16 to 57
-     - 330 to 382
+     - 317 to 382
    * - ``V2.M3.AUX.2`` to ``V7.M8.AUX.2``
      - a via exactly as wide as the metal above it, across that metal
      - V2 and V4 only, 5,952 to 6,864
@@ -133,6 +138,5 @@ not judge them.
 Not run
 -------
 
-The tile's 7 other windows and the top's 1,932 were not run, and the top
-had two further seeds where three were planned. The judged figure
-(``drc_violations``) was 0 in every run.
+The tile's 7 other windows and the top's 1,702 were not run. The judged
+figure (``drc_violations``) was 0 in every run.

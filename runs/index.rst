@@ -197,6 +197,17 @@ clocks are still ideal. Records of the runs follow the table.
      - 0 judged markers
      -
      -
+   * - release-1.1
+     - both
+     - c886d92
+     - clean clone to GDS, release sign-off of both levels with power and drop at SS, hand-off views
+     - +50.4 tile, +57.8 top (sign-off)
+     - 0
+     - +8.8 tile, +9.0 top (FF, sign-off)
+     - 42 tracks (top)
+     - 0
+     - 222,584 (top, tiles included)
+     - 46,620 and 35,369 (synthesis)
 
 .. toctree::
 
@@ -214,3 +225,4 @@ clocks are still ideal. Records of the runs follow the table.
    release-1.0
    power-ss
    drc-windows
+   release-1.1

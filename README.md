@@ -17,21 +17,20 @@ The specification is in doc/ (start at the Jet tagger specification page,
 
 ## Targets and measured results
 
-Release 1.0 is commit 4dca57c. Its figures come from the release run
-(runs/release-1.0): one `make signoff SIGNOFF_ARGS=--release` from a
+Release 1.1 is commit c886d92. Its figures come from the release 1.1
+run (runs/release-1.1): one `make signoff SIGNOFF_ARGS=--release` from a
 clean clone at that commit, with build/ and HOME empty, which built both
 levels to GDS, gave SIGNOFF PASS with the release bars for the tile (27
-checks) and the top (29 checks), passed `make signoff-own` 18 of 18 and
-drew the pictures; `make handoff` then built the hand-off views in the
-same clone. Both layouts are byte for byte those of the closure run's
-tile and the centre-strap run's top (runs/closure-run,
-runs/top-power-grid), whose recorded figures the release run's record
-check compared within the command's tolerances (2% of most figures). The
-locked limits now judge power and static drop at SS, so the rows marked
-SS come from the SS record runs on the same layouts (runs/power-ss),
-with release 1.0's typical-corner figures beside them.
+checks) and the top (29 checks), with power and static drop judged at
+SS, passed `make signoff-own` 23 of 23 and drew the pictures; `make
+handoff` then built the hand-off views in the same clone. Both layouts
+are byte for byte those of release 1.0 (runs/release-1.0), whose
+typical-corner power and drop are given beside the SS figures. The
+release run's record check compared its figures with the SS record runs
+on the same layouts (runs/power-ss) within the command's tolerances (2%
+of most figures).
 
-| Target | Specification | Measured (release run unless named) |
+| Target | Specification | Measured (release 1.1 run unless named) |
 | --- | --- | --- |
 | Latency, last beat to tag | at most 280 cycles, equal for every jet | 271 on every jet (spread 0), sign-off bench of both levels |
 | Interval at 24 lanes | one jet every 50 cycles | 50 (all jets accepted at spacing 50) |
@@ -43,12 +42,12 @@ with release 1.0's typical-corner figures beside them.
 | Flat top with tiles | same targets | +44.0 ps setup SS, +23.3 ps hold SS, +8.8 ps hold FF, both modes (`make signoff-own`) |
 | Tile clock tree | skew and clock-pin slew (60 ps) | own script: 14.1 ps skew, 46.7 ps slew at SS |
 | Top clock | skew at the port registers | clk spread 52.4 ps over all 159,521 register clock pins (flat, SS) |
-| Static IR drop at SS | 1% in the tile, 2% at the top | SS record runs: tile 0.25% VDD, 0.28% VSS; top 1.84% VDD, 1.73% VSS (11.6 mV at `u_tile_14`); grid budget 0.79% VDD, 0.93% VSS. Release 1.0 at TT (0.7 V): tile 0.25%, 0.29%; top 1.71%, 1.61% at the tiles' pins, 1.07% at the SRAM |
-| Power at SS | | SS record runs: tile 11.50 mW; top 203.2 mW with the tiles and the SRAM's 3 mW (workload run). Release 1.0 at TT: 13.17 and 232.0 mW |
+| Static IR drop at SS | 1% in the tile, 2% at the top | tile 0.25% VDD, 0.28% VSS; top 1.84% VDD, 1.73% VSS (11.6 mV at `u_tile_14`) (sign-off); grid budget 0.79% VDD, 0.93% VSS (`make signoff-own`). Release 1.0 at TT (0.7 V): tile 0.25%, 0.29%; top 1.71%, 1.61% at the tiles' pins, 1.07% at the SRAM |
+| Power at SS | | tile 11.50 mW; top 203.2 mW with each tile at 11.50 mW and the SRAM's 3 mW (sign-off, workload run). Release 1.0 at TT: 13.17 and 232.0 mW |
 | SLVT share | at most 25% | tile 7.0%, top 0% |
 | Tile outline | 2:1 at 58%, at most 13,300 um2 | 81.432 x 162.864 um (13,262 um2), 58.1% at floorplan |
 | Top outline | 2:1, channels at most 12 um, at most 311,700 um2 | 789.48 x 394.74 um (311,639 um2), channels 6.048 um |
-| DRC, LVS, equivalence | kit deck, no open or short | pass at both levels (the top's equivalence with the 8,537 macro inputs); DRC on further windows (12 more seeds in the tile, 2 at the top) with no judged marker; the top's netlists proved equal to the RTL with tiles and SRAM as black boxes (`make top-eqcheck`, 18 and 21 s) |
+| DRC, LVS, equivalence | kit deck, no open or short | pass at both levels (the top's equivalence with the 8,537 macro inputs); DRC on further windows (12 more seeds in the tile, 3 at the top) with no judged marker; the top's netlists proved equal to the RTL with tiles and SRAM as black boxes (`make top-eqcheck`, 35 s for both in the release 1.1 run) |
 | Mutants | at least 85%, control at least 70% | tile 93.3% and 80% control; top 86.7% and 85% control |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, both levels | `make handoff`: 9 views of each level pass their check |
@@ -67,9 +66,8 @@ shift through all chains of both levels, reset from X, the top's
 equivalence proof, the bench runs outside the sign-off list, SLVT share,
 stage slack, cloning record of both levels, tile clock tree at three
 corners, flat timing, the grid budget at SS, floorplans; 23 of 23 pass
-on the released layouts at 5bccd4c), power and static drop measured at
-SS at both levels (runs/power-ss), the hand-off views (`make handoff`)
-and the integration notes.
+in the release 1.1 run), power and static drop judged at SS at both
+levels, the hand-off views (`make handoff`) and the integration notes.
 
 **RTL freeze** is declared as of commit 1c2b494, the RTL's last change
 (see the specification's RTL freeze section). From here on an RTL change
@@ -77,15 +75,10 @@ needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Release 1.1, with power and static drop judged at SS at both levels,
-  the top's equivalence proof, the bench runs of `make bench-own` and the
-  grid budget at SS, has not been made yet: the figures above are release
-  1.0's and, where marked SS, those of the SS record runs
-  (runs/power-ss).
 - The DRC deck ran on the sign-off command's sample of 10 um windows,
   and again on the released layouts with further seeds
   (runs/drc-windows): 146 of the tile's 153 windows in 13 runs and
-  1,228 of the top's 3,160 in three. No judged marker was found; the
+  1,458 of the top's 3,160 in four. No judged marker was found; the
   other windows were not run.
 - The sign-off analysis takes the wires' resistance from the kit at no
   particular temperature, so the drop in the wires at 100 C is not
@@ -109,23 +102,34 @@ Open:
 
 ## Release
 
-Release 1.0 is commit 4dca57c, signed off by the release run
-(runs/release-1.0): SIGNOFF PASS with the release bars at both levels
-(`signoff run --release`, with nothing open and nothing pending), the
-project's own measurements 18 of 18, and the hand-off views built and
-checked by `make handoff` (Integration notes, Hand-off views). Nothing is
-left unsigned by the sign-off command; the items under Open above are
-what its checks do not cover or cover only in part. The records of the
-run (this README, runs/, the sign-off excerpts) were committed after that
-commit and change no file that the build reads.
+Release 1.1 is commit c886d92, signed off by the release 1.1 run
+(runs/release-1.1): SIGNOFF PASS with the release bars at both levels
+(`signoff run --release`, with nothing open and nothing pending), with
+power and static drop judged at SS, the project's own measurements 23 of
+23, and the hand-off views built and checked by `make handoff`
+(Integration notes, Hand-off views). Nothing is left unsigned by the
+sign-off command; the items under Open above are what its checks do not
+cover or cover only in part. The records of the run (this README, runs/,
+the sign-off excerpts) were committed after that commit and change no
+file that the build reads.
 
-Release 1.1 has not been made yet. Against 1.0 it judges power and
-static drop at SS at both levels, counts each tile at the tile's own
-run's power instead of a stated 13.167 mW, adds the top's equivalence
-proof and the bench runs outside the sign-off list (DROPS saturation,
-resets in register transfers) to `make signoff-own` and CI, and runs the
-grid budget at SS. The RTL and the flow's layout scripts are unchanged.
-Release 1.0 stays buildable from its commit.
+Against 1.0, release 1.1 judges power and static drop at SS at both
+levels (1.0 judged them at the typical corner), counts each tile in the
+top's power at the tile's own run's figure instead of a stated 13.167 mW,
+adds the top's equivalence proof and the bench runs outside the sign-off
+list (DROPS saturation, resets in register transfers) to `make
+signoff-own` and CI, runs the grid budget at SS, and states in the
+Interface page that a register-port master lowers `cfg_req` within four
+`cfg_clk` cycles of `cfg_ack` (design review RST-1). The RTL and the
+flow's layout scripts are unchanged: both levels' DEFs and GDS files are
+byte for byte those of 1.0, and every sign-off figure other than power
+and drop is the same.
+
+Release 1.0 is commit 4dca57c, signed off by its release run
+(runs/release-1.0): SIGNOFF PASS with the release bars at both levels,
+with power and drop judged at the typical corner, the project's own
+measurements 18 of 18, and the hand-off views. It stays buildable from
+its commit.
 
 ## Using it
 
@@ -167,11 +171,10 @@ measurements (`make signoff-own`) beside it, then the pictures, and
 fails if any step fails or a verdict is not SIGNOFF PASS. The top's run
 counts each tile at the tile's run's power, so the tile's run comes
 first; `TOP_SIGNOFF_THREADS` sets the top's thread count (`THREADS` by
-default). Its
-layout steps took 8 minutes on 8 threads in the release run, the tile's
-sign-off run 62 minutes at 15 threads and the top's 2 h 29 min at 8, 3 h
-41 min in all. `SIGNOFF_ARGS=--record` writes the runs'
-figures to runs/signoff.csv. `make handoff` then writes the hand-off
+default). In the release 1.1 run its layout steps took about 8 minutes
+on 8 threads, the tile's sign-off run 56 minutes and the top's 2 h 6 min,
+each at 11 threads beside a further drc run at 4, 3 h 12 min in all.
+`SIGNOFF_ARGS=--record` writes the runs' figures to runs/signoff.csv. `make handoff` then writes the hand-off
 views (Integration notes).
 `make help` lists the other targets.
 
