@@ -96,8 +96,9 @@ figures are given below, each with its run.
 
 The grid starts from the current it carries. At SS a tile draws 11.50 mW
 (18.2 mA) and the whole top 203.2 mW in the SS record runs (Runs, Power
-and static drop at SS) and in the release 1.1 run (Runs, Release 1.1), so the top's own logic with the SRAM draws about
-19.2 mW and the block 322 mA a rail. At TT a tile drew 13.167 mW
+and static drop at SS) and in the release 1.1 run (Runs, Release 1.1),
+so the top's own logic with the SRAM draws about 19.2 mW and the block
+322 mA a rail. At TT a tile drew 13.167 mW
 (18.8 mA) and the top 232.5 mW, 332 mA a rail, in the closure run (Runs,
 Closure run). The tile's dynamic power falls with the supply at SS while
 its leakage rises from 0.11 to 0.87 mW, so the current changes little

@@ -101,11 +101,14 @@ are the seven that tb/README.rst lists.
 Own measurements
 ----------------
 
-``make signoff-own`` beside the top's run: 23 of 23 pass. Besides
-release 1.0's 18, which gave the same figures (flat timing: setup +44.0
-ps at SS, hold +23.3 ps at SS and +8.8 ps at FF in both modes; clk
-insertion 490.8 to 543.2 ps at SS over 159,521 register clock pins), it
-now runs:
+``make signoff-own`` beside the top's run: 23 of 23 pass, release 1.0's
+18 and five new ones. The figures that the release 1.0 record gives are
+the same here (flat timing: setup +44.0 ps at SS, hold +23.3 ps at SS and
++8.8 ps at FF in both modes; clk insertion 490.8 to 543.2 ps at SS over
+159,521 register clock pins; SLVT share 7.0% and 0%; stage slack +44.0
+ps; the tile's clock tree 14.1 ps skew and 46.7 ps slew), except the grid
+budget, which now takes the recorded SS powers at 0.63 V and reads 0.79%
+VDD and 0.93% VSS (0.73% and 0.87% at TT in 1.0). The five new ones:
 
 .. code-block:: text
 
@@ -116,7 +119,6 @@ now runs:
    bench reset_core_xfer: 115890 clk cycles (3 s)
    bench reset_both_xfer: 92510 clk cycles (3 s)
    bench reset_both_xfer_random: 92510 clk cycles (3 s)
-   grid budget, top: 0.79% VDD, 0.93% VSS at 0.63 V (31 s)
 
 The bench runs pass only on the bench's own BENCH PASS line.
 

@@ -155,10 +155,10 @@ places the top against the placed tile's views with its own checks and
 early sign-off, and proves the top's netlists equal to the RTL with the
 tiles and the SRAM as black boxes (`make top-eqcheck`).
 `CI_THREADS` (15 by default) is shared out between the two sign-off
-runs; the flow uses 8. A clean clone at a39b33d passed 11 of 11 steps
-in 13.9 minutes at 15 threads on an otherwise idle machine; the longest
-group is the top's bench, coverage and mutants run (834 s), and the two
-newest steps took 25 s (`bench-own`) and 31 s (`top-eqcheck`).
+runs; the flow uses 8. A clean clone at 9a12975 passed 11 of 11 steps
+in 800 s (13.3 minutes) at 15 threads on an otherwise idle machine; the
+longest group is the top's bench, coverage and mutants run (800 s), and
+the two newest steps took 29 s (`bench-own`) and 36 s (`top-eqcheck`).
 
 The sign-off of the whole design, outside CI:
 
@@ -174,8 +174,8 @@ first; `TOP_SIGNOFF_THREADS` sets the top's thread count (`THREADS` by
 default). In the release 1.1 run its layout steps took about 8 minutes
 on 8 threads, the tile's sign-off run 56 minutes and the top's 2 h 6 min,
 each at 11 threads beside a further drc run at 4, 3 h 12 min in all.
-`SIGNOFF_ARGS=--record` writes the runs' figures to runs/signoff.csv. `make handoff` then writes the hand-off
-views (Integration notes).
+`SIGNOFF_ARGS=--record` writes the runs' figures to runs/signoff.csv.
+`make handoff` then writes the hand-off views (Integration notes).
 `make help` lists the other targets.
 
 build/ holds every output and is never committed; link it to a folder of
