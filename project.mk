@@ -49,8 +49,9 @@ function-tile:
 # line and not in its exit code, so that line decides.
 BENCH_OWN_BUILD := build/bench_own
 BENCH_OWN_RUNS := saturate reset_core_xfer reset_both_xfer reset_both_xfer_random
-BENCH_OWN_FILES = $(PYTHON) -c 'import json; design = json.load(open("designs/tagger.json")); \
-  print("\n".join(design["files"] + ["tb/models/fakeram7_64x256.sv", "tb/cells/icg_model.sv"] + design["bench"]["files"]))'
+# The RTL and models are those of the reset run, followed by the bench.
+BENCH_OWN_FILES = $(OWN_RESET) --list && \
+  $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(TOP_JSON)"))["bench"]["files"]))'
 bench_args_saturate := +test=saturate
 bench_args_reset_core_xfer := +test=reset_core_xfer
 bench_args_reset_both_xfer := +test=reset_both_xfer
@@ -61,7 +62,7 @@ bench-own: $(addprefix bench-,$(BENCH_OWN_RUNS))
 
 $(addprefix bench-,$(BENCH_OWN_RUNS)): bench-%:
 	@mkdir -p $(BENCH_OWN_BUILD)/$*
-	@$(BENCH_OWN_FILES) > $(BENCH_OWN_BUILD)/$*/files.f
+	@{ $(BENCH_OWN_FILES); } > $(BENCH_OWN_BUILD)/$*/files.f
 	@status=0; timeout 1800 $(SIMULATE) -f $(BENCH_OWN_BUILD)/$*/files.f --top tagger_tb $(bench_args_$*) \
 	  > $(BENCH_OWN_BUILD)/$*/run.log 2>&1 || status=$$?; \
 	grep -E '^(run |ERROR|FAIL|[0-9]+ jets|BENCH)' $(BENCH_OWN_BUILD)/$*/run.log; \

@@ -172,12 +172,13 @@ tile's current spread over its outline, the top's own current over the
 rest of the die and every bump pad held at the supply. It adds the M5, V5,
 M6 and M7 drops for current drawn evenly along the tile's stripes, without
 the centre pairs. It takes both powers from the recorded sign-off figures
-(runs/signoff.csv) and runs at SS, 0.63 V, in ``make signoff-own``. Its
-worst points are the die's corners on VSS and the west edge on VDD. The
-figures come from the closure run's own checks at TT (each tile 18.8 mA,
-the top's own logic 31 mA), from the SS record runs' figures at SS (each
-tile 18.2 mA, the top's own logic 30.5 mA) and, for the first grid, from
-the rebuild (Runs, Top power grid):
+(runs/signoff.csv) and the supply from the kit's Liberty at the power
+corner of the top's sign-off configuration (SS, 0.63 V), and runs in
+``make signoff-own``. Its worst points are the die's corners on VSS and
+the west edge on VDD. The figures come from the closure run's own checks
+at TT (each tile 18.8 mA, the top's own logic 31 mA), from the SS record
+runs' figures at SS (each tile 18.2 mA, the top's own logic 30.5 mA) and,
+for the first grid, from the rebuild (Runs, Top power grid):
 
 .. list-table::
    :header-rows: 1

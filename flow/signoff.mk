@@ -70,11 +70,13 @@ FLAT_ENV = TOP_NETLIST=$(FLAT_BUILD)/top.v TILE_NETLIST=$(FLAT_BUILD)/tile.v TOP
 OWN_FLAT = $(FLAT_ENV) SDC_FILE=$$sdc OUT=$(FLAT_BUILD)/$${corner}_$${mode}.rpt $(LAYOUT) scripts/flat_timing.tcl
 
 # Static drop of the top's grid with each tile's current spread along its
-# supply stripes, at the recorded SS powers of the sign-off runs; it stands
+# supply stripes, at the recorded powers of the sign-off runs; it stands
 # in for the sign-off analysis, which takes a tile's current at the middle
-# of each stripe
+# of each stripe. The supply is the nominal voltage of the kit's LVT and
+# SLVT Liberty at the power corner of the top's sign-off configuration.
 OWN_GRID = python3 scripts/grid_budget.py --floorplan $(TOP_BUILD)/logs/2_floorplan.log \
-  --record runs/signoff.csv --volts 0.63 --limit-pct 2
+  --record runs/signoff.csv --config signoff/tagger.toml \
+  --liberty "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*LVT_{corner}_nldm_*.lib*" --limit-pct 2
 
 # Floorplan checks of each level, on the layouts as they stand
 OWN_FLOORPLAN_TILE = $(MAKE) --no-print-directory -o tile-place tile-check

@@ -3,8 +3,11 @@
 
 import argparse
 import csv
+import glob
+import gzip
 import re
 import sys
+import tomllib
 
 import numpy as np
 
@@ -37,6 +40,42 @@ def recorded_power(path, top, tile, tiles):
     except KeyError as missing:
         raise SystemExit("%s records no power_mw of %s" % (path, missing.args[0][0]))
     return tile_mw, top_mw - tiles * tile_mw
+
+
+def power_corner(path, seen=()):
+    # The configuration and its includes add up, as in the sign-off command
+    try:
+        config = tomllib.load(open(path, "rb"))
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise SystemExit("unreadable sign-off configuration %s: %s" % (path, error))
+    corners = {}
+    if "corner" in config.get("power", {}):
+        corners[config["power"]["corner"]] = path
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        if include not in seen:
+            corners.update(power_corner(include, seen + (path,)))
+    return corners
+
+
+def corner_volts(pattern, corner):
+    paths = sorted(glob.glob(pattern.format(corner=corner)))
+    if not paths:
+        raise SystemExit("no Liberty file of corner %s matches %s" % (corner, pattern))
+    volts = {}
+    for path in paths:
+        with (gzip.open if path.endswith(".gz") else open)(path, "rt") as lib:
+            for line in lib:
+                match = re.match(r"\s*nom_voltage\s*:\s*([0-9.eE+-]+)\s*;", line)
+                if match:
+                    volts.setdefault(float(match.group(1)), []).append(path)
+                    break
+            else:
+                raise SystemExit("%s has no nom_voltage" % path)
+    if len(volts) != 1:
+        raise SystemExit("Liberty files of corner %s disagree on the supply: %s"
+                         % (corner, ", ".join("%g V in %d" % (v, len(p)) for v, p in sorted(volts.items()))))
+    return next(iter(volts))
 
 
 def tile_boxes(s):
@@ -111,10 +150,9 @@ def main():
     parser.add_argument("--settings", default="flow/top/settings.tcl")
     parser.add_argument("--tile-settings", default="flow/tile/settings.tcl")
     parser.add_argument("--floorplan", default="build/top/logs/2_floorplan.log", help="the floorplan stage's log")
-    parser.add_argument("--tile-mw", type=float, help="one tile's power")
-    parser.add_argument("--top-mw", type=float, help="the top's own logic and the SRAM")
-    parser.add_argument("--record", help="recorded sign-off figures, for the powers not given")
-    parser.add_argument("--volts", type=float, required=True, help="the supply at the corner of the powers")
+    parser.add_argument("--record", required=True, help="recorded sign-off figures, for both powers")
+    parser.add_argument("--config", default="signoff/tagger.toml", help="sign-off configuration naming the power corner")
+    parser.add_argument("--liberty", required=True, help="cell Liberty files of a corner, {corner} standing for its name")
     parser.add_argument("--ohms", default="M5=0.463,M6=0.38,M7=0.401,M8=0.401,M9=0.401", help="sheet resistance a square")
     parser.add_argument("--v5-ohms", type=float, default=11.8, help="one M5 to M6 cut")
     parser.add_argument("--v5-cuts", type=int, default=2, help="cuts where an M6 strap crosses a tile stripe")
@@ -132,13 +170,16 @@ def main():
     width = 2 * s["margin"] + 8 * tile_w + 6 * s["channel"] + s["hub"]
     height = 2 * s["margin"] + 2 * tile_h + s["spine"]
     boxes = tile_boxes(s)
-    if args.tile_mw is None or args.top_mw is None:
-        if not args.record:
-            parser.error("give --tile-mw and --top-mw, or --record")
-        args.tile_mw, args.top_mw = recorded_power(args.record, "tagger", "tagger_tile", len(boxes))
-    tile_amps = len(boxes) * args.tile_mw / 1000 / args.volts
-    rest_amps = args.top_mw / 1000 / args.volts
-    tile_density = args.tile_mw / 1000 / args.volts / (tile_w * tile_h)
+    tile_mw, top_mw = recorded_power(args.record, "tagger", "tagger_tile", len(boxes))
+
+    corners = power_corner(args.config)
+    if len(corners) != 1:
+        raise SystemExit("%s and its includes name %s power corner" % (args.config, "no" if not corners else "more than one"))
+    corner = next(iter(corners))
+    volts = corner_volts(args.liberty, corner)
+    tile_amps = len(boxes) * tile_mw / 1000 / volts
+    rest_amps = top_mw / 1000 / volts
+    tile_density = tile_mw / 1000 / volts / (tile_w * tile_h)
     mesh_width = args.mesh_width or s["mesh_width"]
     mesh_pitch = args.mesh_pitch or s["mesh_pitch"]
     pitch = args.bump_pitch or s["bump_pitch"]
@@ -151,8 +192,8 @@ def main():
     m6 = strap_drop(tile_density, s["m6_pitch"], s["m7_pitch"], ohms["M6"], s["m6_width"])
     m7 = strap_drop(tile_density, s["m7_pitch"], mesh_pitch, ohms["M7"], s["m7_width"])
     sheet = ohms["M8"] * mesh_pitch / mesh_width
-    print("supply %.0f mA at %.2f V: %d tiles x %.2f mW, top and SRAM %.1f mW"
-          % ((tile_amps + rest_amps) * 1000, args.volts, len(boxes), args.tile_mw, args.top_mw))
+    print("supply %.0f mA at %.2f V (%s): %d tiles x %.2f mW, top and SRAM %.1f mW"
+          % ((tile_amps + rest_amps) * 1000, volts, corner, len(boxes), tile_mw, top_mw))
     print("M5 tile stripes %.3f um every %.1f um, fed every %.1f um: %.2f mV" % (tile["stripe_width"], tile["stripe_pitch"], s["m6_pitch"], m5 * 1000))
     print("M5 to M6 vias of %d cuts, %.0f uA each: %.2f mV" % (args.v5_cuts, v5 / args.v5_ohms * args.v5_cuts * 1e6, v5 * 1000))
     print("M6 straps %.3f um every %.1f um, fed every %.1f um: %.2f mV" % (s["m6_width"], s["m6_pitch"], s["m7_pitch"], m6 * 1000))
@@ -164,9 +205,9 @@ def main():
         total = drop + m5 + v5 + m6 + m7
         print("%s mesh %.3f um every %.3f um (%.2f ohm a square), %d bumps %.1f um apart: %.2f mV at (%.0f, %.0f); "
               "with M5 to M7 %.2f mV, %.2f%%" % (net, mesh_width, mesh_pitch, sheet, len(points), pitch, drop * 1000,
-                                                 where[0], where[1], total * 1000, total / args.volts * 100))
-        if args.limit_pct is not None and total / args.volts * 100 > args.limit_pct:
-            print("grid budget: FAIL, %s drops %.2f%% against %.1f%%" % (net, total / args.volts * 100, args.limit_pct))
+                                                 where[0], where[1], total * 1000, total / volts * 100))
+        if args.limit_pct is not None and total / volts * 100 > args.limit_pct:
+            print("grid budget: FAIL, %s drops %.2f%% against %.1f%%" % (net, total / volts * 100, args.limit_pct))
             status = 1
     if args.limit_pct is not None and not status:
         print("grid budget: both rails within %.1f%%" % args.limit_pct)

@@ -43,7 +43,8 @@ TILE_SIGNALS = [
 
 
 def fail(message):
-    print("reset from X: " + message)
+    sys.stdout.flush()
+    print("reset from X: " + message, file=sys.stderr)
     sys.exit(1)
 
 
@@ -113,6 +114,7 @@ def main():
     parser.add_argument("--design", required=True, help="design file listing the RTL (designs/tagger.json)")
     parser.add_argument("--model", action="append", default=[], help="behavioural models of macros")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--list", action="store_true", help="print the RTL and models, one a line, and run nothing")
     args = parser.parse_args()
 
     try:
@@ -122,6 +124,9 @@ def main():
     for path in files + args.model:
         if not os.path.exists(path):
             fail("missing input " + path)
+    if args.list:
+        print("\n".join(files + args.model))
+        return
     os.makedirs(args.build, exist_ok=True)
 
     signals = list(TOP_SIGNALS)
