@@ -92,3 +92,14 @@ stage-slack-record:
 	    --generator "make stage-slack-record" --out $(STAGE_SLACK_RECORD)
 
 records: cloning-record stage-slack-record
+
+# Power of the routed tile by class and RTL unit, from the power check of a
+# sign-off run of the tile (POWER_RUN, the command's default folder unless
+# set) and the routed netlist that the run exported
+POWER_RUN ?= build/signoff/$(TILE)
+POWER_BREAKDOWN := $(RECORDS_BUILD)/power_breakdown.txt
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(RECORDS_BUILD)
+	@python3 scripts/power_units.py $(POWER_RUN) | tee $(POWER_BREAKDOWN)

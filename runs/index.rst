@@ -208,6 +208,17 @@ clocks are still ideal. Records of the runs follow the table.
      - 0
      - 222,584 (top, tiles included)
      - 46,620 and 35,369 (synthesis)
+   * - power-breakdown-1.1
+     - tile
+     - c886d92 (release 1.1 run)
+     - the release run's sign-off power check of the tile at SS, split by class and RTL unit
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. toctree::
 
@@ -226,3 +237,4 @@ clocks are still ideal. Records of the runs follow the table.
    power-ss
    drc-windows
    release-1.1
+   power-breakdown-1.1
