@@ -325,3 +325,141 @@ test or run in this repository that covers it. Test names are the testbench's ru
      - ``reset_core_xfer`` (a write held four cycles, every reset start);
        with ``+hold=5`` the same run fails at every ``cfg_clk`` phase
        (testbench notes, Resets in transfers)
+
+The release 1.2 tile change (clock gates in place of hold multiplexers,
+lane groups built for the operations the schedule gives them, one copy of
+the operand words) was reviewed before its RTL by a reader given the
+requirements, the specification pages, the RTL as it stood and a
+description of the change, who added CG-1 to CG-7, LG-1 to LG-5 and CL-1
+to CL-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-1
+     - As a gate enable, the running maximum's load condition (a 20-bit
+       compare of the last score with the row's maximum) would have to
+       settle before the gate's clock edge, earlier than a D pin, for a
+       saving of 40 flops.
+     - low
+     - The running maximum stays on the free clock with its load enable.
+     - RTL (``tile_softmax``)
+   * - CG-2
+     - The pair-store and score-row gates decode their enables from the
+       tag and index registers, and the score index also selects the
+       pair-store read, so these enables could limit the clock.
+     - medium
+     - Kept as a decode of one register stage (two gate levels) and
+       timed: the enable pins are setup checks of the sign-off's timing
+       at SS.
+     - sign-off ``slack`` of the tile at SS; stage slack record,
+       clock-gate rows
+   * - CG-3
+     - The padding word of a score row had a gate of its own with the
+       same enable as the row's key-0 entry.
+     - low
+     - The padding word loads behind the key-0 entry's gate.
+     - RTL; tile equivalence proof
+   * - CG-4
+     - Gates on registers that had no load enable (the pair unit's nine
+       stages, the last-score register) only save power, so a mutant that
+       holds their enable at 1 changes no output, and a proof through the
+       m^2 multiplier may not decide it: an undecided survivor that no
+       test can catch.
+     - medium
+     - Only registers that already had a load enable are gated; the pair
+       pipeline (614 flops) and the last-score register stay on the free
+       clock.
+     - sign-off ``mutants`` of the tile
+   * - CG-5
+     - The stage slack record read only register D pins, so logic that
+       now ends at a gate's enable pin dropped out of it and the stages
+       looked better than they are.
+     - low
+     - The stage slack record also times every gate's enable and lists
+       it under the stages of the registers behind the gate.
+     - ``make signoff-own`` (stage slack)
+   * - CG-6
+     - About 150 gated branches instead of about 10 raise the skew
+       between neighbouring flops of a scan chain, which shows as hold in
+       shift mode at FF.
+     - low
+     - Every gate is the wrapper with its test enable on ``scan_en``. The
+       flow leaves ``scan_en`` free while it repairs hold, so the shift
+       paths are repaired with the functional ones.
+     - sign-off ``slack`` in the shift mode at FF; scan shift through
+       every chain (``make signoff-own``)
+   * - CG-7
+     - A newly gated register without reset must never reach an output
+       or a control register before it is first written.
+     - low
+     - None needed: every gate enable is qualified by a flag that resets
+       on the free clock, and every reader of a gated register is
+       qualified by the same flags.
+     - reset from X (``make signoff-own``); sign-off ``gatesim`` from
+       random and all-ones starts
+   * - LG-1
+     - A pruned group output left undriven would make the equivalence
+       proof take any value for it.
+     - medium
+     - Every output of hardware that a group does not build is tied to 0.
+     - ``make tile-eqcheck`` (both netlists equivalent)
+   * - LG-2
+     - The reset-from-X check names control registers of ``tile_ctrl``;
+       if the per-group build renamed or dropped them, the check could
+       not run.
+     - medium
+     - The registers keep their names, and those a group does not build
+       are tied to 0 under the same name.
+     - reset from X (``make signoff-own``)
+   * - LG-3
+     - The h padding bit has no row in the issue table, every group's
+       NOP bit is set, the VS first and last flags and the value-sum
+       clock term must stay in the groups that issue VS, and S and VS
+       indices run to 15 while projection rows stop at 7.
+     - low
+     - The padding write comes from the groups that issue EMB; the op
+       sets ignore NOP; the VS groups keep both flags and the term.
+     - ``workload``, ``offsets`` and ``edge`` (every lag pattern)
+   * - LG-4
+     - Where a group issues one layer of an op class only, its layer bits
+       are constant under the schedule, so mutants there survive.
+     - low
+     - None: these sites were there in release 1.1 and the bars allow
+       for them.
+     - sign-off ``mutants`` of the tile; testbench notes
+   * - LG-5
+     - A tile built from its schedule works only with the program it was
+       built from, and its views do not say so.
+     - low
+     - The Integration notes say that a new schedule needs a new tile, a
+       new top and a new sign-off.
+     - Integration notes, Bring-up
+   * - CL-1
+     - The description counted 481 copies for the operand merge; 9 of
+       the cloning record's copies are elsewhere.
+     - low
+     - The merge removes 472 flops (216 slot, 128 key and 128 value
+       bits); the own constituent's copy stays behind the state gate.
+     - cell count by unit (``u_ports`` 1,487 to 1,015 flops)
+   * - CL-2
+     - The merged operand gates take their enable from an OR of
+       comparators of the control clones, which the cloning record's
+       merged run did not time.
+     - medium
+     - Kept and timed as an enable pin of the sign-off's timing at SS.
+     - sign-off ``slack`` of the tile; stage slack record, clock-gate
+       rows
+   * - CL-3
+     - Every reader of the merged registers must see the value loaded in
+       the cycle before its op, with other jets in flight.
+     - low
+     - None needed: each reader's own enable is a term of the gate's
+       enable, and every term is the only one open in some cycle.
+     - ``workload``, ``offsets`` and ``edge``
