@@ -310,6 +310,7 @@ module tagger_tile #(
   tile_pair u_pair (
     .clk      (clk),
     .rst_n    (reset_n),
+    .scan_en  (scan_en),
     .pv       (pv),
     .pj       (pj),
     .pbank    (pbank),
@@ -340,6 +341,7 @@ module tagger_tile #(
   tile_softmax u_softmax (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .sc_we     (score_we),
     .sc_row    (score_row),
     .sc_idx    (score_idx),

@@ -2,13 +2,15 @@
 // with the tile's own constituent: dR^2 and the pT product first, then the
 // exact 49-bit m^2, both logs by leading-one normalization and table, and the
 // two layers' bias coefficients. b_1, b_2 and the key's padding bit reach the
-// pair store at the end of cycle n + 9 for pv at n (D_PAIR = 10).
+// pair store at the end of cycle n + 9 for pv at n (D_PAIR = 10). Each store
+// entry is clocked only in the cycle that writes it.
 module tile_pair
   import tagger_sched_pkg::*;
   import tagger_tables_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               pv,
   input  logic [3:0]         pj,
   input  logic [1:0]         pbank,
@@ -395,15 +397,26 @@ module tile_pair
     end
   end
 
-  // Stage 10: pair store
+  // Stage 10: pair store, one clock gate an entry
   logic [15:0] st_bias [NB_PAIR][16][2];
   logic [NB_PAIR-1:0][15:0] st_pad;
 
-  always_ff @(posedge clk) begin
-    if (pr9_valid) begin
-      st_bias[pr9_tag.bank][pr9_tag.idx][0] <= pr9_bias[0];
-      st_bias[pr9_tag.bank][pr9_tag.idx][1] <= pr9_bias[1];
-      st_pad[pr9_tag.bank][pr9_tag.idx] <= pr9_tag.pad;
+  for (genvar bank = 0; bank < NB_PAIR; bank++) begin : g_bank
+    for (genvar key = 0; key < 16; key++) begin : g_key
+      logic entry_clk;
+
+      tagger_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (pr9_valid && pr9_tag.bank == 2'(bank) && pr9_tag.idx == 4'(key)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        st_bias[bank][key][0] <= pr9_bias[0];
+        st_bias[bank][key][1] <= pr9_bias[1];
+        st_pad[bank][key] <= pr9_tag.pad;
+      end
     end
   end
 

@@ -2,13 +2,15 @@
 // running maximum over the non-padding keys follows them one cycle behind.
 // smx turns a complete row into the gaps M - s_j, then t and e, the sum S and
 // the reciprocal R with its exponent p, one step a cycle; every aw then forms
-// one UINT8 weight in two cycles.
+// one UINT8 weight in two cycles. Every store and stage is clocked through a
+// gate that opens only in the cycle that loads it.
 module tile_softmax
   import tagger_sched_pkg::*;
   import tagger_tables_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               sc_we,
   input  logic               sc_row,
   input  logic [3:0]         sc_idx,
@@ -25,6 +27,33 @@ module tile_softmax
   input  logic [3:0]         aw_idx,
   output logic [7:0]         weight
 );
+
+  // Clock gates, one for each load enable
+  function automatic int gate_index(input int row, input int idx);
+    return 16 * row + idx;
+  endfunction
+
+  localparam int ENTRY_GATES = 32;
+  localparam int GATE_SM1 = ENTRY_GATES;
+  localparam int GATE_SM2 = GATE_SM1 + 1;
+  localparam int GATE_SM2_E = GATE_SM2 + 1;
+  localparam int GATE_SM3 = GATE_SM2_E + 2;
+  localparam int GATE_SM4 = GATE_SM3 + 1;
+  localparam int GATE_AW1 = GATE_SM4 + 2;
+  localparam int GATE_AW2 = GATE_AW1 + 1;
+  localparam int GATES = GATE_AW2 + 1;
+
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gate_clk;
+
+  for (genvar k = 0; k < GATES; k++) begin : g_gate
+    tagger_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (gate_enable[k]),
+      .scan_en   (scan_en),
+      .gated_clk (gate_clk[k])
+    );
+  end
 
   // Carry-save tree sizes
   function automatic int csa_rows(input int rows, input int levels);
@@ -66,12 +95,18 @@ module tile_softmax
   // The padding bits are read with each score, so the row needs no bank of its own
   assign pad_bank = sc_pbank;
 
-  always_ff @(posedge clk) begin
-    if (sc_we) begin
-      st_row_score[sc_row][sc_idx] <= sc_val;
-      if (sc_idx == 4'd0) begin
-        st_row_pad[sc_row] <= pad_bits;
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    for (genvar idx = 0; idx < 16; idx++) begin : g_entry
+      assign gate_enable[gate_index(row, idx)] = sc_we && sc_row == 1'(row) && sc_idx == 4'(idx);
+
+      always_ff @(posedge gate_clk[gate_index(row, idx)]) begin
+        st_row_score[row][idx] <= sc_val;
       end
+    end
+
+    // the padding word loads with the row's first score
+    always_ff @(posedge gate_clk[gate_index(row, 0)]) begin
+      st_row_pad[row] <= pad_bits;
     end
   end
 
@@ -140,14 +175,14 @@ module tile_softmax
   logic [15:0] sm1_live;
   logic [19:0] sm1_gap [16];
 
-  always_ff @(posedge clk) begin
-    if (smx) begin
-      sm1_row <= smx_row;
-      sm1_shift <= smx_row ? shift_sm2 : shift_sm1;
-      sm1_live <= ~st_row_pad[smx_row];
-      for (int j = 0; j < 16; j++) begin
-        sm1_gap[j] <= smx_max - st_row_score[smx_row][j];
-      end
+  assign gate_enable[GATE_SM1] = smx;
+
+  always_ff @(posedge gate_clk[GATE_SM1]) begin
+    sm1_row <= smx_row;
+    sm1_shift <= smx_row ? shift_sm2 : shift_sm1;
+    sm1_live <= ~st_row_pad[smx_row];
+    for (int j = 0; j < 16; j++) begin
+      sm1_gap[j] <= smx_max - st_row_score[smx_row][j];
     end
   end
 
@@ -198,11 +233,18 @@ module tile_softmax
   logic [7:0]  sm2_e [2][16];
   logic [11:0] sm2_part [PART_ROWS];
 
-  always_ff @(posedge clk) begin
-    if (sm1_valid) begin
-      sm2_row <= sm1_row;
-      sm2_e[sm1_row] <= key_e;
-      sm2_part <= g_sum[SUM_LEVELS].row;
+  assign gate_enable[GATE_SM2] = sm1_valid;
+
+  always_ff @(posedge gate_clk[GATE_SM2]) begin
+    sm2_row <= sm1_row;
+    sm2_part <= g_sum[SUM_LEVELS].row;
+  end
+
+  for (genvar row = 0; row < 2; row++) begin : g_e
+    assign gate_enable[GATE_SM2_E + row] = sm1_valid && sm1_row == 1'(row);
+
+    always_ff @(posedge gate_clk[GATE_SM2_E + row]) begin
+      sm2_e[row] <= key_e;
     end
   end
 
@@ -234,11 +276,11 @@ module tile_softmax
   logic        sm3_row;
   logic [11:0] sm3_sum;
 
-  always_ff @(posedge clk) begin
-    if (sm2_valid) begin
-      sm3_row <= sm2_row;
-      sm3_sum <= g_part[PART_DEPTH].row[0] + g_part[PART_DEPTH].row[1];
-    end
+  assign gate_enable[GATE_SM3] = sm2_valid;
+
+  always_ff @(posedge gate_clk[GATE_SM3]) begin
+    sm3_row <= sm2_row;
+    sm3_sum <= g_part[PART_DEPTH].row[0] + g_part[PART_DEPTH].row[1];
   end
 
   // Stage 4 (R and p), kept per row. An all-padding row has S = 0 and every
@@ -250,10 +292,12 @@ module tile_softmax
 
   assign {sum_msb, sum_mant} = normalize(sm3_sum);
 
-  always_ff @(posedge clk) begin
-    if (sm3_valid) begin
-      sm4_msb[sm3_row] <= sum_msb;
-      sm4_recip[sm3_row] <= recip_lookup(sum_mant);
+  for (genvar row = 0; row < 2; row++) begin : g_recip
+    assign gate_enable[GATE_SM4 + row] = sm3_valid && sm3_row == 1'(row);
+
+    always_ff @(posedge gate_clk[GATE_SM4 + row]) begin
+      sm4_msb[row] <= sum_msb;
+      sm4_recip[row] <= recip_lookup(sum_mant);
     end
   end
 
@@ -321,12 +365,12 @@ module tile_softmax
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw) begin
-      aw1_sum <= g_product[PRODUCT_DEPTH].row[0];
-      aw1_carry <= g_product[PRODUCT_DEPTH].row[1];
-      aw1_msb <= aw_msb;
-    end
+  assign gate_enable[GATE_AW1] = aw;
+
+  always_ff @(posedge gate_clk[GATE_AW1]) begin
+    aw1_sum <= g_product[PRODUCT_DEPTH].row[0];
+    aw1_carry <= g_product[PRODUCT_DEPTH].row[1];
+    aw1_msb <= aw_msb;
   end
 
   // Weight: shift by p + 6 and clamp to 255
@@ -335,10 +379,10 @@ module tile_softmax
 
   assign weight_shifted = 17'((aw1_sum + aw1_carry) >> 6) >> aw1_msb;
 
-  always_ff @(posedge clk) begin
-    if (aw1_valid) begin
-      aw2_weight <= |weight_shifted[16:8] ? 8'd255 : weight_shifted[7:0];
-    end
+  assign gate_enable[GATE_AW2] = aw1_valid;
+
+  always_ff @(posedge gate_clk[GATE_AW2]) begin
+    aw2_weight <= |weight_shifted[16:8] ? 8'd255 : weight_shifted[7:0];
   end
 
   assign weight = aw2_weight;

@@ -2,7 +2,7 @@
 // particle-ID bias and constant registers, the feature banks h, q and o, and
 // the k_word, v_word and x_word output registers. Projection results arrive
 // from every group in their ln5 stage and value sums in their ln6 stage. Each
-// h bank has its own clock gate, opened only in a cycle that writes it.
+// store row has its own clock gate, opened only in a cycle that writes it.
 module tile_state
   import tagger_sched_pkg::*;
 #(
@@ -66,6 +66,9 @@ module tile_state
   logic                         pidb_load;
   logic                         own_padding;
   logic                         x_clk;
+  logic                         c_clk;
+  logic                         pidb_clk;
+  logic                         const_clk;
   logic [GROUPS-1:0][7:0]       row_select;
   logic [GROUPS-1:0][NB_H-1:0]  bank_select;
   logic [1:0][7:0]              q_write;
@@ -108,13 +111,18 @@ module tile_state
     next_e_dphi = quarter_sat8(c_own[33:25]);
   end
 
-  always_ff @(posedge clk) begin
-    if (cload) begin
-      st_c <= c_own;
-      st_e[0] <= next_e_lpt;
-      st_e[1] <= next_e_deta;
-      st_e[2] <= next_e_dphi;
-    end
+  tagger_clock_gate u_c_clock_gate (
+    .clk       (clk),
+    .enable    (cload),
+    .scan_en   (scan_en),
+    .gated_clk (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
+    st_c <= c_own;
+    st_e[0] <= next_e_lpt;
+    st_e[1] <= next_e_deta;
+    st_e[2] <= next_e_dphi;
   end
 
   assign e_vector = {40'd0, st_e[2], st_e[1], st_e[0]};
@@ -124,21 +132,31 @@ module tile_state
   assign own_pid = st_c[35:34];
   assign pidb_load = (pidb0 && !st_c[36]) || (pidb1 && st_c[36]);
 
-  always_ff @(posedge clk) begin
-    if (pidb_load) begin
-      st_pidb <= word[64*own_pid +: 64];
-    end
+  tagger_clock_gate u_pidb_clock_gate (
+    .clk       (clk),
+    .enable    (pidb_load),
+    .scan_en   (scan_en),
+    .gated_clk (pidb_clk)
+  );
+
+  always_ff @(posedge pidb_clk) begin
+    st_pidb <= word[64*own_pid +: 64];
   end
 
   // constant word: shifts in bytes 0 to 13, pair coefficients in bytes 17 to 20
-  always_ff @(posedge clk) begin
-    if (constld) begin
-      for (int i = 0; i < 14; i++) begin
-        st_shift[i] <= word[8*i +: 4];
-      end
-      for (int i = 0; i < 4; i++) begin
-        st_coef[i] <= word[8*(17+i) +: 8];
-      end
+  tagger_clock_gate u_const_clock_gate (
+    .clk       (clk),
+    .enable    (constld),
+    .scan_en   (scan_en),
+    .gated_clk (const_clk)
+  );
+
+  always_ff @(posedge const_clk) begin
+    for (int i = 0; i < 14; i++) begin
+      st_shift[i] <= word[8*i +: 4];
+    end
+    for (int i = 0; i < 4; i++) begin
+      st_coef[i] <= word[8*(17+i) +: 8];
     end
   end
 
@@ -167,8 +185,10 @@ module tile_state
       pad_write = 1'b0;
       for (int g = 0; g < GROUPS; g++) begin
         for (int r = 0; r < 8; r++) begin
-          row_write[r] = row_write[r] | (bank_select[g][b] & row_select[g][r]);
-          row_data[r] = row_data[r] | ({8{bank_select[g][b] & row_select[g][r]}} & wr_data[g]);
+          logic hit;
+          hit = bank_select[g][b] && row_select[g][r];
+          row_write[r] = row_write[r] | hit;
+          row_data[r] = row_data[r] | ({8{hit}} & wr_data[g]);
         end
         pad_write = pad_write | (bank_select[g][b] & wr_pad[g]);
       end
@@ -210,16 +230,20 @@ module tile_state
     o_data = '0;
     for (int g = 0; g < GROUPS; g++) begin
       for (int r = 0; r < 8; r++) begin
+        logic k_hit;
+        logic v_hit;
         for (int l = 0; l < 2; l++) begin
           logic q_hit;
           q_hit = wr_q[g] && wr_layer[g] == 1'(l) && row_select[g][r];
           q_write[l][r] = q_write[l][r] | q_hit;
           q_data[l][r] = q_data[l][r] | ({8{q_hit}} & wr_data[g]);
         end
-        k_write[r] = k_write[r] | (wr_k[g] & row_select[g][r]);
-        k_data[r] = k_data[r] | ({8{wr_k[g] & row_select[g][r]}} & wr_data[g]);
-        v_write[r] = v_write[r] | (wr_v[g] & row_select[g][r]);
-        v_data[r] = v_data[r] | ({8{wr_v[g] & row_select[g][r]}} & wr_data[g]);
+        k_hit = wr_k[g] && row_select[g][r];
+        k_write[r] = k_write[r] | k_hit;
+        k_data[r] = k_data[r] | ({8{k_hit}} & wr_data[g]);
+        v_hit = wr_v[g] && row_select[g][r];
+        v_write[r] = v_write[r] | v_hit;
+        v_data[r] = v_data[r] | ({8{v_hit}} & wr_data[g]);
       end
       cls_write = cls_write | wr_cls[g];
       cls_data = cls_data | ({8{wr_cls[g]}} & wr_data[g]);
@@ -232,27 +256,72 @@ module tile_state
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 8; r++) begin
-      for (int l = 0; l < 2; l++) begin
-        if (q_write[l][r]) begin
-          st_q[l][8*r +: 8] <= q_data[l][r];
-        end
-      end
-      if (k_write[r]) begin
-        st_k_word[8*r +: 8] <= k_data[r];
-      end
-      if (v_write[r]) begin
-        st_v_word[8*r +: 8] <= v_data[r];
+  // q, k_word and v_word rows, cls and o, each behind its own gate
+  for (genvar r = 0; r < 8; r++) begin : g_row
+    logic [1:0] q_clk;
+    logic       k_clk;
+    logic       v_clk;
+
+    for (genvar l = 0; l < 2; l++) begin : g_q
+      tagger_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (q_write[l][r]),
+        .scan_en   (scan_en),
+        .gated_clk (q_clk[l])
+      );
+
+      always_ff @(posedge q_clk[l]) begin
+        st_q[l][8*r +: 8] <= q_data[l][r];
       end
     end
-    if (cls_write) begin
-      st_cls <= cls_data;
+
+    tagger_clock_gate u_k_clock_gate (
+      .clk       (clk),
+      .enable    (k_write[r]),
+      .scan_en   (scan_en),
+      .gated_clk (k_clk)
+    );
+
+    always_ff @(posedge k_clk) begin
+      st_k_word[8*r +: 8] <= k_data[r];
     end
-    for (int l = 0; l < 2; l++) begin
-      if (o_write[l]) begin
-        st_o[l] <= o_data[l];
-      end
+
+    tagger_clock_gate u_v_clock_gate (
+      .clk       (clk),
+      .enable    (v_write[r]),
+      .scan_en   (scan_en),
+      .gated_clk (v_clk)
+    );
+
+    always_ff @(posedge v_clk) begin
+      st_v_word[8*r +: 8] <= v_data[r];
+    end
+  end
+
+  logic       cls_clk;
+  logic [1:0] o_clk;
+
+  tagger_clock_gate u_cls_clock_gate (
+    .clk       (clk),
+    .enable    (cls_write),
+    .scan_en   (scan_en),
+    .gated_clk (cls_clk)
+  );
+
+  always_ff @(posedge cls_clk) begin
+    st_cls <= cls_data;
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_o
+    tagger_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (o_write[l]),
+      .scan_en   (scan_en),
+      .gated_clk (o_clk[l])
+    );
+
+    always_ff @(posedge o_clk[l]) begin
+      st_o[l] <= o_data[l];
     end
   end
 
