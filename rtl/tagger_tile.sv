@@ -1,8 +1,9 @@
 // Tile of the jet tagger: one constituent's embedding, two attention layers
 // and class score, run by the broadcast control word. The port unit registers
-// every bus and clones it per group, tile_ctrl decodes the word, the lane
-// groups do the arithmetic, and tile_state keeps the results. The score of
-// the one S op a cycle gets its pair bias here, on its way to the softmax.
+// every bus and keeps one gated copy of the operands, tile_ctrl decodes the
+// word, the lane groups do the arithmetic, and tile_state keeps the results.
+// The score of the one S op a cycle gets its pair bias here, on its way to
+// the softmax.
 module tagger_tile #(
   parameter int LANES = tagger_sched_pkg::LANES
 ) (

@@ -1,4 +1,5 @@
-// Port registers of the tile and their clones, one per lane group and unit
+// Port registers of the tile, the control clones and one copy of the operand
+// words, clocked only before an op or a state load reads them
 module tile_ports
   import tagger_sched_pkg::*;
 #(
@@ -54,7 +55,14 @@ module tile_ports
   logic [36:0]  pt_c_bus;
   logic [36:0]  pt_c_own;
   ctl_word_t    pt_ctl;
+  logic         state_load;
+  logic         group_issue;
+  logic         word_clk;
+  logic         bus_clk;
   logic         state_clk;
+  logic [255:0] cl_word;
+  logic [63:0]  cl_key;
+  logic [63:0]  cl_value;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -117,46 +125,62 @@ module tile_ports
     end
   end
 
-  // group clones, clocked only in the cycle before the group issues
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic        group_clk;
-    logic [71:0] cl_slot;
-    logic [63:0] cl_key;
-    logic [63:0] cl_value;
+  // operand words, clocked only in the cycle before a group issues or the
+  // state loads
+  assign state_load = cl_cload | cl_pidb0 | cl_pidb1 | cl_constld;
 
-    tagger_clock_gate u_clock_gate (
-      .clk       (clk),
-      .enable    (cl_op[g] != OP_NOP),
-      .scan_en   (scan_en),
-      .gated_clk (group_clk)
-    );
-
-    always_ff @(posedge group_clk) begin
-      cl_slot <= pt_w_word[72*g +: 72];
-      cl_key <= pt_k_bus;
-      cl_value <= pt_v_bus;
+  always_comb begin
+    group_issue = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_issue = group_issue | (cl_op[g] != OP_NOP);
     end
+  end
 
-    assign group_slot[g] = cl_slot;
+  tagger_clock_gate u_word_clock_gate (
+    .clk       (clk),
+    .enable    (group_issue | state_load),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  tagger_clock_gate u_bus_clock_gate (
+    .clk       (clk),
+    .enable    (group_issue),
+    .scan_en   (scan_en),
+    .gated_clk (bus_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    cl_word <= pt_w_word;
+  end
+
+  always_ff @(posedge bus_clk) begin
+    cl_key <= pt_k_bus;
+    cl_value <= pt_v_bus;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_slot[g] = cl_word[72*g +: 72];
     assign group_key[g] = cl_key;
     assign group_value[g] = cl_value;
   end
+
+  assign cl_state_word = cl_word;
 
   // pair clone
   always_ff @(posedge clk) begin
     cl_pair_c_bus <= pt_c_bus;
   end
 
-  // state clones, clocked only before a load of the state
+  // own constituent, clocked only before a load of the state
   tagger_clock_gate u_state_clock_gate (
     .clk       (clk),
-    .enable    (cl_cload | cl_pidb0 | cl_pidb1 | cl_constld),
+    .enable    (state_load),
     .scan_en   (scan_en),
     .gated_clk (state_clk)
   );
 
   always_ff @(posedge state_clk) begin
-    cl_state_word <= pt_w_word;
     cl_state_c_own <= pt_c_own;
   end
 
