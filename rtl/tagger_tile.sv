@@ -234,7 +234,9 @@ module tagger_tile #(
 
   // lane groups
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    tile_lane_group u_group (
+    tile_lane_group #(
+      .GROUP (g)
+    ) u_group (
       .clk            (clk),
       .scan_en        (scan_en),
       .clock_enable   (group_clock_enable[g]),

@@ -2,7 +2,9 @@
 // operand selects in the ct_ registers, and the op's destination, row, bank
 // and shift then travel down the ln1_ to ln5_ registers beside its data, so
 // every stage reads its controls straight from a register. Only the flags
-// are reset; the fields they qualify are not.
+// are reset; the fields they qualify are not. A group decodes only the
+// opcodes that the schedule gives it (GROUP_OPS), and a select or flag
+// register that none of them sets is not built.
 module tile_ctrl
   import tagger_sched_pkg::*;
 #(
@@ -162,9 +164,31 @@ module tile_ctrl
   logic [3:0]              score_idx;
   logic [1:0]              score_bank;
 
-  // group op decode
+  // flags that an op of the group can set
+  function automatic op_flags_t group_flags(input logic [15:0] ops);
+    op_flags_t flags;
+    flags.valid = ops[15:1] != '0;
+    flags.to_h = ops[OP_EMB] || ops[OP_O1] || ops[OP_O2];
+    flags.to_q = ops[OP_Q1] || ops[OP_Q2];
+    flags.to_k = ops[OP_K1] || ops[OP_K2];
+    flags.to_v = ops[OP_V1] || ops[OP_V2];
+    flags.to_cls = ops[OP_CLS];
+    flags.to_score = ops[OP_S1] || ops[OP_S2];
+    flags.to_o = ops[OP_VS1] || ops[OP_VS2];
+    flags.embed = ops[OP_EMB];
+    flags.first = flags.to_o;
+    flags.last = flags.to_o;
+    return flags;
+  endfunction
+
+  function automatic logic decode(input logic [15:0] ops, input logic [3:0] op, input logic [3:0] code);
+    return ops[code] && op == code;
+  endfunction
+
+  // group op decode, for the opcodes of the group alone
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
+      logic [15:0] ops;
       logic [3:0] op;
       logic       is_emb;
       logic       is_q;
@@ -175,16 +199,18 @@ module tile_ctrl
       logic       is_s;
       logic       is_vs;
       logic       layer2;
+      ops = GROUP_OPS[g];
       op = group_op[g];
-      is_emb = op == OP_EMB;
-      is_q = op == OP_Q1 || op == OP_Q2;
-      is_k = op == OP_K1 || op == OP_K2;
-      is_v = op == OP_V1 || op == OP_V2;
-      is_o = op == OP_O1 || op == OP_O2;
-      is_cls = op == OP_CLS;
-      is_s = op == OP_S1 || op == OP_S2;
-      is_vs = op == OP_VS1 || op == OP_VS2;
-      layer2 = op == OP_Q2 || op == OP_K2 || op == OP_V2 || op == OP_O2 || op == OP_S2 || op == OP_VS2;
+      is_emb = decode(ops, op, OP_EMB);
+      is_q = decode(ops, op, OP_Q1) || decode(ops, op, OP_Q2);
+      is_k = decode(ops, op, OP_K1) || decode(ops, op, OP_K2);
+      is_v = decode(ops, op, OP_V1) || decode(ops, op, OP_V2);
+      is_o = decode(ops, op, OP_O1) || decode(ops, op, OP_O2);
+      is_cls = decode(ops, op, OP_CLS);
+      is_s = decode(ops, op, OP_S1) || decode(ops, op, OP_S2);
+      is_vs = decode(ops, op, OP_VS1) || decode(ops, op, OP_VS2);
+      layer2 = decode(ops, op, OP_Q2) || decode(ops, op, OP_K2) || decode(ops, op, OP_V2)
+            || decode(ops, op, OP_O2) || decode(ops, op, OP_S2) || decode(ops, op, OP_VS2);
 
       decoded_flags[g].valid = is_emb || is_q || is_k || is_v || is_o || is_cls || is_s || is_vs;
       decoded_flags[g].to_h = is_emb || is_o;
@@ -217,20 +243,8 @@ module tile_ctrl
     end
   end
 
-  // decoded registers
+  // unit fields
   always_ff @(posedge clk) begin
-    ct_a_slot <= next_a_slot;
-    ct_a_query <= next_a_query;
-    ct_a_weight <= next_a_weight;
-    ct_b_embed <= next_b_embed;
-    ct_b_feature <= next_b_feature;
-    ct_b_output <= next_b_output;
-    ct_b_key <= next_b_key;
-    ct_b_value <= next_b_value;
-    ct_bias_slot <= next_bias_slot;
-    ct_bias_pidb <= next_bias_pidb;
-    ct_residual_bank <= next_residual_bank;
-    ct_op <= group_op;
     ct_fields <= decoded_fields;
     ct_pj <= pj;
     ct_pbank <= pbank;
@@ -239,7 +253,6 @@ module tile_ctrl
     ct_arow <= arow;
     ct_xbank <= xbank;
     if (!rst_n) begin
-      ct_flags <= '0;
       ct_pv <= 1'b0;
       ct_cload <= 1'b0;
       ct_pidb0 <= 1'b0;
@@ -249,7 +262,6 @@ module tile_ctrl
       ct_aw <= 1'b0;
       ct_xload <= 1'b0;
     end else begin
-      ct_flags <= decoded_flags;
       ct_pv <= pv;
       ct_cload <= cload;
       ct_pidb0 <= pidb0;
@@ -267,7 +279,183 @@ module tile_ctrl
     end
   end
 
-  // shift of the issued op
+  // Registers of each group, built for the opcodes that it issues. A register
+  // that no op of the group sets is left out and its output tied to 0,
+  // because synthesis keeps a register even when its input is constant.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam logic [15:0] OPS = GROUP_OPS[g];
+    localparam bit HAS_EMB = OPS[OP_EMB];
+    localparam bit HAS_FEATURE = OPS[OP_Q1] || OPS[OP_Q2] || OPS[OP_K1] || OPS[OP_K2]
+                              || OPS[OP_V1] || OPS[OP_V2] || OPS[OP_CLS];
+    localparam bit HAS_RESIDUAL = OPS[OP_O1] || OPS[OP_O2];
+    localparam bit HAS_SLOT_BIAS = HAS_FEATURE || HAS_RESIDUAL;
+    localparam bit HAS_PROJECTION = HAS_SLOT_BIAS || HAS_EMB;
+    localparam bit HAS_KEY = OPS[OP_S1] || OPS[OP_S2];
+    localparam bit HAS_VALUE_SUM = OPS[OP_VS1] || OPS[OP_VS2];
+    localparam bit HAS_SHIFT = HAS_PROJECTION || HAS_VALUE_SUM;
+    localparam logic [1:0] HAS_QUERY = {OPS[OP_S2], OPS[OP_S1]};
+    localparam logic [1:0] HAS_OUTPUT = {OPS[OP_O2], OPS[OP_O1]};
+    localparam op_flags_t FLAGS = group_flags(OPS);
+
+    // operand selects
+    if (HAS_PROJECTION) begin : g_a_slot
+      always_ff @(posedge clk) begin
+        ct_a_slot[g] <= next_a_slot[g];
+      end
+    end else begin : g_no_a_slot
+      assign ct_a_slot[g] = 1'b0;
+    end
+
+    for (genvar l = 0; l < 2; l++) begin : g_layer
+      if (HAS_QUERY[l]) begin : g_a_query
+        always_ff @(posedge clk) begin
+          ct_a_query[g][l] <= next_a_query[g][l];
+        end
+      end else begin : g_no_a_query
+        assign ct_a_query[g][l] = 1'b0;
+      end
+
+      if (HAS_OUTPUT[l]) begin : g_b_output
+        always_ff @(posedge clk) begin
+          ct_b_output[g][l] <= next_b_output[g][l];
+        end
+      end else begin : g_no_b_output
+        assign ct_b_output[g][l] = 1'b0;
+      end
+    end
+
+    if (HAS_VALUE_SUM) begin : g_value
+      always_ff @(posedge clk) begin
+        ct_a_weight[g] <= next_a_weight[g];
+        ct_b_value[g] <= next_b_value[g];
+      end
+    end else begin : g_no_value
+      assign ct_a_weight[g] = 1'b0;
+      assign ct_b_value[g] = 1'b0;
+    end
+
+    if (HAS_EMB) begin : g_embed
+      always_ff @(posedge clk) begin
+        ct_b_embed[g] <= next_b_embed[g];
+        ct_bias_pidb[g] <= next_bias_pidb[g];
+      end
+    end else begin : g_no_embed
+      assign ct_b_embed[g] = 1'b0;
+      assign ct_bias_pidb[g] = 1'b0;
+    end
+
+    if (HAS_FEATURE) begin : g_feature
+      always_ff @(posedge clk) begin
+        ct_b_feature[g] <= next_b_feature[g];
+      end
+    end else begin : g_no_feature
+      assign ct_b_feature[g] = '0;
+    end
+
+    if (HAS_KEY) begin : g_key
+      always_ff @(posedge clk) begin
+        ct_b_key[g] <= next_b_key[g];
+      end
+    end else begin : g_no_key
+      assign ct_b_key[g] = 1'b0;
+    end
+
+    if (HAS_SLOT_BIAS) begin : g_bias_slot
+      always_ff @(posedge clk) begin
+        ct_bias_slot[g] <= next_bias_slot[g];
+      end
+    end else begin : g_no_bias_slot
+      assign ct_bias_slot[g] = 1'b0;
+    end
+
+    if (HAS_RESIDUAL) begin : g_residual
+      always_ff @(posedge clk) begin
+        ct_residual_bank[g] <= next_residual_bank[g];
+      end
+    end else begin : g_no_residual
+      assign ct_residual_bank[g] = '0;
+    end
+
+    // flag pipeline
+    for (genvar b = 0; b < $bits(op_flags_t); b++) begin : g_flag
+      if (FLAGS[b]) begin : g_built
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            ct_flags[g][b] <= 1'b0;
+            ln1_flags[g][b] <= 1'b0;
+            ln2_flags[g][b] <= 1'b0;
+            ln3_flags[g][b] <= 1'b0;
+            ln4_flags[g][b] <= 1'b0;
+          end else begin
+            ct_flags[g][b] <= decoded_flags[g][b];
+            ln1_flags[g][b] <= ct_flags[g][b];
+            ln2_flags[g][b] <= ln1_flags[g][b];
+            ln3_flags[g][b] <= ln2_flags[g][b];
+            ln4_flags[g][b] <= ln3_flags[g][b];
+          end
+        end
+      end else begin : g_none
+        assign ct_flags[g][b] = 1'b0;
+        assign ln1_flags[g][b] = 1'b0;
+        assign ln2_flags[g][b] = 1'b0;
+        assign ln3_flags[g][b] = 1'b0;
+        assign ln4_flags[g][b] = 1'b0;
+      end
+    end
+
+    // op fields and shift
+    always_ff @(posedge clk) begin
+      ln1_fields[g] <= ct_fields[g];
+      ln2_fields[g] <= ln1_fields[g];
+      ln3_fields[g] <= ln2_fields[g];
+      ln4_fields[g] <= ln3_fields[g];
+    end
+
+    if (HAS_SHIFT) begin : g_shift
+      always_ff @(posedge clk) begin
+        ct_op[g] <= group_op[g];
+        ln1_shift[g] <= issue_shift[g];
+        ln2_shift[g] <= ln1_shift[g];
+        ln3_shift[g] <= ln2_shift[g];
+      end
+    end else begin : g_no_shift
+      assign ct_op[g] = OP_NOP;
+      assign ln1_shift[g] = '0;
+      assign ln2_shift[g] = '0;
+      assign ln3_shift[g] = '0;
+    end
+
+    // value-sum result, one stage after the last term
+    if (HAS_VALUE_SUM) begin : g_value_sum
+      always_ff @(posedge clk) begin
+        ln4_shift[g] <= ln3_shift[g];
+        ln5_o_layer[g] <= ln4_fields[g].layer;
+        if (!rst_n) begin
+          ln5_wr_o[g] <= 1'b0;
+        end else begin
+          ln5_wr_o[g] <= ln4_flags[g].to_o && ln4_flags[g].last;
+        end
+      end
+    end else begin : g_no_value_sum
+      assign ln4_shift[g] = '0;
+      assign ln5_o_layer[g] = 1'b0;
+      assign ln5_wr_o[g] = 1'b0;
+    end
+
+    if (FLAGS.to_score) begin : g_score
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          ln3_score_group[g] <= 1'b0;
+        end else begin
+          ln3_score_group[g] <= ln2_flags[g].to_score;
+        end
+      end
+    end else begin : g_no_score
+      assign ln3_score_group[g] = 1'b0;
+    end
+  end
+
+  // shift of the issued op, 0 for an opcode that the group never issues
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       case (ct_op[g])
@@ -285,35 +473,8 @@ module tile_ctrl
         OP_VS2:  issue_shift[g] = shifts[SHIFT_O2];
         default: issue_shift[g] = 4'd0;
       endcase
-    end
-  end
-
-  // op pipeline
-  always_ff @(posedge clk) begin
-    ln1_fields <= ct_fields;
-    ln2_fields <= ln1_fields;
-    ln3_fields <= ln2_fields;
-    ln4_fields <= ln3_fields;
-    ln1_shift <= issue_shift;
-    ln2_shift <= ln1_shift;
-    ln3_shift <= ln2_shift;
-    ln4_shift <= ln3_shift;
-    for (int g = 0; g < GROUPS; g++) begin
-      ln5_o_layer[g] <= ln4_fields[g].layer;
-    end
-    if (!rst_n) begin
-      ln1_flags <= '0;
-      ln2_flags <= '0;
-      ln3_flags <= '0;
-      ln4_flags <= '0;
-      ln5_wr_o <= '0;
-    end else begin
-      ln1_flags <= ct_flags;
-      ln2_flags <= ln1_flags;
-      ln3_flags <= ln2_flags;
-      ln4_flags <= ln3_flags;
-      for (int g = 0; g < GROUPS; g++) begin
-        ln5_wr_o[g] <= ln4_flags[g].to_o && ln4_flags[g].last;
+      if (!GROUP_OPS[g][ct_op[g]]) begin
+        issue_shift[g] = 4'd0;
       end
     end
   end
@@ -348,12 +509,8 @@ module tile_ctrl
     ln3_score_bank <= score_bank;
     if (!rst_n) begin
       ln3_score_we <= 1'b0;
-      ln3_score_group <= '0;
     end else begin
       ln3_score_we <= score_we;
-      for (int g = 0; g < GROUPS; g++) begin
-        ln3_score_group[g] <= ln2_flags[g].to_score;
-      end
     end
   end
 

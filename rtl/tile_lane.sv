@@ -1,24 +1,32 @@
 // One MAC lane: a radix-4 Booth multiplier of the 9-bit signed A by the
 // 8-bit signed B, compression of its partial products to a sum and carry
-// pair, a final add and the 24-bit value-sum accumulator. The partial
-// products carry inverted sign bits plus a constant row, so sum + carry is
-// exactly A * B + 2^17 with both rows positive and 18 bits wide. Eight lanes
-// then sum to D + 2^20, which the group's 20-bit tree simply drops.
-module tile_lane (
+// pair and, in groups that issue value sums (VALUE_SUM), a final add and the
+// 24-bit accumulator. The partial products carry inverted sign bits plus a
+// constant row, so sum + carry is exactly A * B + 2^17 with both rows
+// positive and 18 bits wide. Eight lanes then sum to D + 2^20, which the
+// group's 20-bit tree simply drops.
+module tile_lane #(
+  parameter bit VALUE_SUM = 1'b1
+) (
   input  logic        clk,
+  input  logic        acc_clk,
   input  logic [8:0]  operand_a,
   input  logic [7:0]  operand_b,
-  input  logic        acc_enable,
   input  logic        acc_first,
   output logic [17:0] ln2_sum,
   output logic [17:0] ln2_carry,
   output logic [23:0] ln4_acc
 );
 
+  // Only the unsigned attention weight of a value sum needs bit 8 of A. Every
+  // other operand is a sign-extended byte, so lanes without value sums keep
+  // eight bits.
+  localparam int A_BITS = VALUE_SUM ? 9 : 8;
+
   // 2^17 less the 85 * 2^10 that the four inverted sign bits add
   localparam logic [17:0] ROW_OFFSET = 18'h0AC00;
 
-  logic [8:0]        ln1_a;
+  logic [A_BITS-1:0] ln1_a;
   logic [7:0]        ln1_b;
   logic [16:0]       ln3_product;
   logic [8:0]        recode_bits;
@@ -32,8 +40,6 @@ module tile_lane (
   logic [17:0]       carry_1;
   logic [17:0]       sum_2;
   logic [17:0]       carry_2;
-  logic [16:0]       product;
-  logic [23:0]       acc_base;
 
   function automatic logic [17:0] csa_sum(input logic [17:0] x, input logic [17:0] y, input logic [17:0] z);
     return x ^ y ^ z;
@@ -46,13 +52,13 @@ module tile_lane (
 
   // operand registers
   always_ff @(posedge clk) begin
-    ln1_a <= operand_a;
+    ln1_a <= operand_a[A_BITS-1:0];
     ln1_b <= operand_b;
   end
 
   // Booth digits and partial products
   assign recode_bits = {ln1_b, 1'b0};
-  assign a_wide = {{2{ln1_a[8]}}, ln1_a};
+  assign a_wide = 11'($signed(ln1_a));
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -86,20 +92,26 @@ module tile_lane (
     ln2_carry <= csa_carry(carry_1[16:0], sum_2[16:0], carry_2[16:0]);
   end
 
-  // lane final add, used in alone mode; the 2^17 offset falls off the top
-  assign product = ln2_sum[16:0] + ln2_carry[16:0];
+  // value sum: lane final add and accumulator, whose clock is gated by the
+  // group on the accumulate cycles; the 2^17 offset falls off the top
+  if (VALUE_SUM) begin : g_value_sum
+    logic [16:0] product;
+    logic [23:0] acc_base;
 
-  always_ff @(posedge clk) begin
-    ln3_product <= product;
-  end
+    assign product = ln2_sum[16:0] + ln2_carry[16:0];
 
-  // accumulator
-  assign acc_base = acc_first ? 24'd0 : ln4_acc;
+    always_ff @(posedge clk) begin
+      ln3_product <= product;
+    end
 
-  always_ff @(posedge clk) begin
-    if (acc_enable) begin
+    assign acc_base = acc_first ? 24'd0 : ln4_acc;
+
+    always_ff @(posedge acc_clk) begin
       ln4_acc <= acc_base + {{7{ln3_product[16]}}, ln3_product};
     end
+  end else begin : g_no_value_sum
+    assign ln3_product = '0;
+    assign ln4_acc = '0;
   end
 
 endmodule

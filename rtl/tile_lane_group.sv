@@ -3,10 +3,14 @@
 // residual, sat8) for a projection or handed to the score path. In alone mode
 // each lane accumulates its own products, and the group requantizes all
 // eight sums after the last term. The operand muxes in front of the lanes
-// take one-hot selects straight from control registers.
+// take one-hot selects straight from control registers. A group is built for
+// the opcodes that the schedule gives it (GROUP_OPS), so its operand legs and
+// the value-sum path exist only where its ops use them.
 module tile_lane_group
   import tagger_sched_pkg::*;
-(
+#(
+  parameter int GROUP = 0
+) (
   input  logic                  clk,
   input  logic                  scan_en,
   input  logic                  clock_enable,
@@ -47,7 +51,24 @@ module tile_lane_group
   output logic [63:0]           value_sum
 );
 
+  // hardware of the group's opcodes
+  localparam logic [15:0] OPS = GROUP_OPS[GROUP];
+  localparam bit HAS_EMB = OPS[OP_EMB];
+  localparam bit HAS_S1 = OPS[OP_S1];
+  localparam bit HAS_S2 = OPS[OP_S2];
+  localparam bit HAS_O1 = OPS[OP_O1];
+  localparam bit HAS_O2 = OPS[OP_O2];
+  localparam bit HAS_FEATURE = OPS[OP_Q1] || OPS[OP_Q2] || OPS[OP_K1] || OPS[OP_K2]
+                            || OPS[OP_V1] || OPS[OP_V2] || OPS[OP_CLS];
+  localparam bit HAS_KEY = HAS_S1 || HAS_S2;
+  localparam bit HAS_RESIDUAL = HAS_O1 || HAS_O2;
+  localparam bit HAS_SLOT_BIAS = HAS_FEATURE || HAS_RESIDUAL;
+  localparam bit HAS_PROJECTION = HAS_SLOT_BIAS || HAS_EMB;
+  localparam bit HAS_DOT = HAS_PROJECTION || HAS_KEY;
+  localparam bit HAS_VALUE_SUM = OPS[OP_VS1] || OPS[OP_VS2];
+
   logic              group_clk;
+  logic              acc_clk;
   logic [7:0][8:0]   lane_a;
   logic [7:0][7:0]   lane_b;
   logic [7:0][17:0]  lane_sum;
@@ -121,17 +142,17 @@ module tile_lane_group
   always_comb begin
     for (int f = 0; f < 8; f++) begin
       logic [7:0] b_any;
-      lane_a[f] = ({9{a_slot}} & {slot[8*f+7], slot[8*f +: 8]})
-                | ({9{a_query[0]}} & {q_rows[0][8*f+7], q_rows[0][8*f +: 8]})
-                | ({9{a_query[1]}} & {q_rows[1][8*f+7], q_rows[1][8*f +: 8]})
-                | ({9{a_weight}} & {1'b0, weight});
-      b_any = ({8{b_embed}} & e_vector[8*f +: 8])
-            | ({8{b_output[0]}} & o_rows[0][8*f +: 8])
-            | ({8{b_output[1]}} & o_rows[1][8*f +: 8])
-            | ({8{b_key}} & key[8*f +: 8])
-            | ({8{b_value}} & value[8*f +: 8]);
+      lane_a[f] = ({9{a_slot && HAS_PROJECTION}} & {slot[8*f+7], slot[8*f +: 8]})
+                | ({9{a_query[0] && HAS_S1}} & {q_rows[0][8*f+7], q_rows[0][8*f +: 8]})
+                | ({9{a_query[1] && HAS_S2}} & {q_rows[1][8*f+7], q_rows[1][8*f +: 8]})
+                | ({9{a_weight && HAS_VALUE_SUM}} & {1'b0, weight});
+      b_any = ({8{b_embed && HAS_EMB}} & e_vector[8*f +: 8])
+            | ({8{b_output[0] && HAS_O1}} & o_rows[0][8*f +: 8])
+            | ({8{b_output[1] && HAS_O2}} & o_rows[1][8*f +: 8])
+            | ({8{b_key && HAS_KEY}} & key[8*f +: 8])
+            | ({8{b_value && HAS_VALUE_SUM}} & value[8*f +: 8]);
       for (int b = 0; b < NB_H; b++) begin
-        b_any = b_any | ({8{b_feature[b]}} & h_banks[b][8*f +: 8]);
+        b_any = b_any | ({8{b_feature[b] && HAS_FEATURE}} & h_banks[b][8*f +: 8]);
       end
       lane_b[f] = b_any;
     end
@@ -139,28 +160,45 @@ module tile_lane_group
 
   // bias and residual of the issued row
   always_comb begin
-    bias = ({8{bias_slot}} & slot[71:64]) | ({8{bias_pidb}} & pidb[8*row +: 8]);
+    bias = ({8{bias_slot && HAS_SLOT_BIAS}} & slot[71:64])
+         | ({8{bias_pidb && HAS_EMB}} & pidb[8*row +: 8]);
     residual = '0;
     for (int b = 0; b < NB_H; b++) begin
-      residual = residual | ({8{residual_bank[b]}} & h_banks[b][8*row +: 8]);
+      residual = residual | ({8{residual_bank[b] && HAS_RESIDUAL}} & h_banks[b][8*row +: 8]);
     end
   end
 
-  always_ff @(posedge group_clk) begin
-    ln1_bias <= bias;
-    ln1_residual <= residual;
-    ln2_offset <= {{2{ln1_bias[7]}}, ln1_bias} + {{2{ln1_residual[7]}}, ln1_residual};
-    ln3_offset <= ln2_offset;
-    ln4_offset <= ln3_offset;
+  if (HAS_RESIDUAL) begin : g_residual
+    always_ff @(posedge group_clk) begin
+      ln1_residual <= residual;
+    end
+  end else begin : g_no_residual
+    assign ln1_residual = '0;
+  end
+
+  if (HAS_PROJECTION) begin : g_offset
+    always_ff @(posedge group_clk) begin
+      ln1_bias <= bias;
+      ln2_offset <= {{2{ln1_bias[7]}}, ln1_bias} + {{2{ln1_residual[7]}}, ln1_residual};
+      ln3_offset <= ln2_offset;
+      ln4_offset <= ln3_offset;
+    end
+  end else begin : g_no_offset
+    assign ln1_bias = '0;
+    assign ln2_offset = '0;
+    assign ln3_offset = '0;
+    assign ln4_offset = '0;
   end
 
   // lanes
   for (genvar f = 0; f < 8; f++) begin : g_lane
-    tile_lane u_lane (
+    tile_lane #(
+      .VALUE_SUM (HAS_VALUE_SUM)
+    ) u_lane (
       .clk        (group_clk),
+      .acc_clk    (acc_clk),
       .operand_a  (lane_a[f]),
       .operand_b  (lane_b[f]),
-      .acc_enable (ln3_acc_enable),
       .acc_first  (ln3_acc_first),
       .ln2_sum    (lane_sum[f]),
       .ln2_carry  (lane_carry[f]),
@@ -201,29 +239,55 @@ module tile_lane_group
   end
 
   // final add; the eight 2^17 lane offsets sum to 2^20 and drop out here
-  always_ff @(posedge group_clk) begin
-    ln3_dot <= dot_sum + dot_carry;
+  if (HAS_DOT) begin : g_dot
+    always_ff @(posedge group_clk) begin
+      ln3_dot <= dot_sum + dot_carry;
+    end
+  end else begin : g_no_dot
+    assign ln3_dot = '0;
   end
 
   // projection: rhu, then bias and residual with one saturation
-  always_ff @(posedge group_clk) begin
-    ln4_scaled <= scale_dot(ln3_dot, ln3_shift);
+  if (HAS_PROJECTION) begin : g_projection
+    always_ff @(posedge group_clk) begin
+      ln4_scaled <= scale_dot(ln3_dot, ln3_shift);
+    end
+
+    assign biased = {ln4_scaled[10], ln4_scaled} + {{2{ln4_offset[9]}}, ln4_offset};
+    assign result = sat8(biased);
+  end else begin : g_no_projection
+    assign ln4_scaled = '0;
+    assign biased = '0;
+    assign result = '0;
   end
 
-  assign biased = {ln4_scaled[10], ln4_scaled} + {{2{ln4_offset[9]}}, ln4_offset};
-  assign result = sat8(biased);
+  // Value sum: rhu after the last term, then sat8. The accumulator gate sits
+  // on the group clock, because an accumulate cycle always has the group's
+  // clock on (the op is in ln3), and so the gate adds no load to the free
+  // clock.
+  if (HAS_VALUE_SUM) begin : g_value_sum
+    tagger_clock_gate u_acc_clock_gate (
+      .clk       (group_clk),
+      .enable    (ln3_acc_enable),
+      .scan_en   (scan_en),
+      .gated_clk (acc_clk)
+    );
 
-  // value sum: rhu after the last term, then sat8
-  always_ff @(posedge group_clk) begin
-    for (int f = 0; f < 8; f++) begin
-      ln5_scaled[f] <= scale_acc(lane_acc[f], ln4_shift);
+    always_ff @(posedge group_clk) begin
+      for (int f = 0; f < 8; f++) begin
+        ln5_scaled[f] <= scale_acc(lane_acc[f], ln4_shift);
+      end
     end
-  end
 
-  always_comb begin
-    for (int f = 0; f < 8; f++) begin
-      value_sum[8*f +: 8] = sat8({{2{ln5_scaled[f][9]}}, ln5_scaled[f]});
+    always_comb begin
+      for (int f = 0; f < 8; f++) begin
+        value_sum[8*f +: 8] = sat8({{2{ln5_scaled[f][9]}}, ln5_scaled[f]});
+      end
     end
+  end else begin : g_no_value_sum
+    assign acc_clk = 1'b0;
+    assign ln5_scaled = '0;
+    assign value_sum = '0;
   end
 
 endmodule

@@ -1,8 +1,9 @@
 // Stores of the tile: the own constituent and its input vector, the
 // particle-ID bias and constant registers, the feature banks h, q and o, and
 // the k_word, v_word and x_word output registers. Projection results arrive
-// from every group in their ln5 stage and value sums in their ln6 stage. Each
-// store row has its own clock gate, opened only in a cycle that writes it.
+// from the groups in their ln5 stage and value sums in their ln6 stage. Each
+// store row has its own clock gate, opened only in a cycle that writes it, and
+// takes writes only from the groups that the schedule has write it.
 module tile_state
   import tagger_sched_pkg::*;
 #(
@@ -160,6 +161,23 @@ module tile_state
     end
   end
 
+  // Groups that write each row: the schedule's own issue table
+  function automatic logic h_writer(input int group, input int row);
+    return ROW_GROUPS[OP_EMB][row][group] || ROW_GROUPS[OP_O1][row][group] || ROW_GROUPS[OP_O2][row][group];
+  endfunction
+
+  function automatic logic q_writer(input int group, input int layer, input int row);
+    return ROW_GROUPS[layer == 0 ? OP_Q1 : OP_Q2][row][group];
+  endfunction
+
+  function automatic logic k_writer(input int group, input int row);
+    return ROW_GROUPS[OP_K1][row][group] || ROW_GROUPS[OP_K2][row][group];
+  endfunction
+
+  function automatic logic v_writer(input int group, input int row);
+    return ROW_GROUPS[OP_V1][row][group] || ROW_GROUPS[OP_V2][row][group];
+  endfunction
+
   // one-hot row and bank of each group's write
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -186,11 +204,11 @@ module tile_state
       for (int g = 0; g < GROUPS; g++) begin
         for (int r = 0; r < 8; r++) begin
           logic hit;
-          hit = bank_select[g][b] && row_select[g][r];
+          hit = h_writer(g, r) && bank_select[g][b] && row_select[g][r];
           row_write[r] = row_write[r] | hit;
           row_data[r] = row_data[r] | ({8{hit}} & wr_data[g]);
         end
-        pad_write = pad_write | (bank_select[g][b] & wr_pad[g]);
+        pad_write = pad_write | (GROUP_OPS[g][OP_EMB] && bank_select[g][b] && wr_pad[g]);
       end
     end
 
@@ -234,22 +252,24 @@ module tile_state
         logic v_hit;
         for (int l = 0; l < 2; l++) begin
           logic q_hit;
-          q_hit = wr_q[g] && wr_layer[g] == 1'(l) && row_select[g][r];
+          q_hit = q_writer(g, l, r) && wr_q[g] && wr_layer[g] == 1'(l) && row_select[g][r];
           q_write[l][r] = q_write[l][r] | q_hit;
           q_data[l][r] = q_data[l][r] | ({8{q_hit}} & wr_data[g]);
         end
-        k_hit = wr_k[g] && row_select[g][r];
+        k_hit = k_writer(g, r) && wr_k[g] && row_select[g][r];
         k_write[r] = k_write[r] | k_hit;
         k_data[r] = k_data[r] | ({8{k_hit}} & wr_data[g]);
-        v_hit = wr_v[g] && row_select[g][r];
+        v_hit = v_writer(g, r) && wr_v[g] && row_select[g][r];
         v_write[r] = v_write[r] | v_hit;
         v_data[r] = v_data[r] | ({8{v_hit}} & wr_data[g]);
       end
-      cls_write = cls_write | wr_cls[g];
-      cls_data = cls_data | ({8{wr_cls[g]}} & wr_data[g]);
+      if (GROUP_OPS[g][OP_CLS]) begin
+        cls_write = cls_write | wr_cls[g];
+        cls_data = cls_data | ({8{wr_cls[g]}} & wr_data[g]);
+      end
       for (int l = 0; l < 2; l++) begin
         logic o_hit;
-        o_hit = wr_o[g] && wr_o_layer[g] == 1'(l);
+        o_hit = GROUP_OPS[g][l == 0 ? OP_VS1 : OP_VS2] && wr_o[g] && wr_o_layer[g] == 1'(l);
         o_write[l] = o_write[l] | o_hit;
         o_data[l] = o_data[l] | ({64{o_hit}} & wr_o_data[g]);
       end

@@ -442,6 +442,24 @@ def write_package(sched, path):
     for code, name in enumerate(OPS):
         add(f"  localparam logic [3:0] OP_{name} = 4'd{code};")
     add("")
+    issued = [[[0] * groups for _ in range(16)] for _ in range(16)]
+    for entry in entries:
+        for g in range(groups):
+            issued[entry["g_op"][g]][entry["g_idx"][g]][g] = 1
+    add("  // Groups that issue each opcode with each index, one bit a group")
+    add("  localparam logic [G-1:0] ROW_GROUPS [16][16] = '{")
+    for code in range(16):
+        row = ", ".join(f"{groups}'b" + "".join(str(b) for b in reversed(issued[code][idx])) for idx in range(16))
+        add(f"    '{{{row}}}" + ("," if code < 15 else ""))
+    add("  };")
+    add("")
+    add("  // Opcodes that each group issues, one bit an opcode")
+    group_ops = []
+    for g in range(groups):
+        bits = ["1" if any(issued[code][idx][g] for idx in range(16)) else "0" for code in range(16)]
+        group_ops.append("16'b" + "".join(reversed(bits)))
+    add(f"  localparam logic [G-1:0][15:0] GROUP_OPS = {{{', '.join(reversed(group_ops))}}};")
+    add("")
     add("  function automatic prog_entry_t program_entry(input logic [6:0] offset);")
     add("    prog_entry_t entry;")
     add("    entry = '0;")
