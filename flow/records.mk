@@ -84,10 +84,12 @@ stage-slack-record:
 	@$(call inputs_state,$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef,$(TILE_BUILD)/6_final.sha256) \
 	  > $(RECORDS_BUILD)/stage_inputs.txt
 	@$(call record_step,$(RECORD_TILE_ENV) DATABASE=$(TILE_BUILD)/6_final.odb SPEF=$(TILE_BUILD)/6_final.spef \
-	    OUT=$(RECORDS_DUMPS)/tile_6_final_stages.txt,scripts/register_timing.tcl,tile_6_final_stages) && \
+	    OUT=$(RECORDS_DUMPS)/tile_6_final_stages.txt GATES=$(RECORDS_DUMPS)/tile_6_final_gates.txt,\
+	    scripts/register_timing.tcl,tile_6_final_stages) && \
 	  { $(call inputs_state,$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef,$(TILE_BUILD)/6_final.sha256) | \
 	    cmp -s - $(RECORDS_BUILD)/stage_inputs.txt || { echo "stage-slack-record: the tile changed during the run"; exit 1; }; } && \
-	  python3 scripts/stage_slack.py --registers $(RECORDS_DUMPS)/tile_6_final_stages.txt --stages doc/stages.rst \
+	  python3 scripts/stage_slack.py --registers $(RECORDS_DUMPS)/tile_6_final_stages.txt \
+	    --gates $(RECORDS_DUMPS)/tile_6_final_gates.txt --stages doc/stages.rst \
 	    --source "$(TILE_BUILD)/6_final.odb with $(TILE_BUILD)/6_final.spef (stamp $$(cut -c1-16 $(TILE_BUILD)/6_final.sha256))" \
 	    --generator "make stage-slack-record" --out $(STAGE_SLACK_RECORD)
 

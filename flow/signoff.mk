@@ -47,8 +47,10 @@ OWN_SLVT_TOP = python3 scripts/slvt_share.py --def $(TOP_BUILD)/$(OWN_TOP_STAGE)
 
 # Register timing dumps for the stage table and the cloning record
 OWN_STAGE_SLACK = $(OWN_TILE_ENV) $(OWN_TILE_SPEF) DATABASE=$(TILE_BUILD)/$(OWN_TILE_STAGE).odb \
-  OUT=$(OWN_BUILD)/tile_$(OWN_TILE_STAGE)_registers.txt $(LAYOUT) scripts/register_timing.tcl && \
-  python3 scripts/stage_slack.py --registers $(OWN_BUILD)/tile_$(OWN_TILE_STAGE)_registers.txt --stages doc/stages.rst
+  OUT=$(OWN_BUILD)/tile_$(OWN_TILE_STAGE)_registers.txt GATES=$(OWN_BUILD)/tile_$(OWN_TILE_STAGE)_gates.txt \
+  $(LAYOUT) scripts/register_timing.tcl && \
+  python3 scripts/stage_slack.py --registers $(OWN_BUILD)/tile_$(OWN_TILE_STAGE)_registers.txt \
+  --gates $(OWN_BUILD)/tile_$(OWN_TILE_STAGE)_gates.txt --stages doc/stages.rst
 
 # The cloning record of both levels, written beside the own results so that
 # the committed record is only replaced by make cloning-record

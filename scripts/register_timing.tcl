@@ -1,6 +1,7 @@
-# Setup slack and fanout of every register of a saved stage, in the
-# functional mode at the slow corner. A routed stage (SPEF given) is timed
-# with its clock tree, a placed one on estimated wires.
+# Setup slack and fanout of every register of a saved stage, and the setup
+# slack at the enable of every clock gate, in the functional mode at the
+# slow corner. A routed stage (SPEF given) is timed with its clock tree, a
+# placed one on estimated wires.
 
 if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "top"} {
   source $::env(FLOW_DIR)/top/setup.tcl
@@ -67,6 +68,63 @@ foreach register $registers {
 }
 close $out
 puts "registers [llength $registers] written to $::env(OUT)"
+
+# Clock gates, when GATES is set: the count of ICG instances in the
+# database, a line a gate with its slack at ENA, and a line for each
+# register, gate or other pin that its gated clock reaches through buffers
+# and inverters. The count comes from the database and the gates from the
+# timer, so that a gate the timer misses shows as a mismatch.
+if {[info exists ::env(GATES)]} {
+  set gate_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} { incr gate_count }
+  }
+  foreach pin [all_registers -clock_pins] { set clock_pin([get_full_name $pin]) 1 }
+
+  proc gate_master {cell} {
+    return [get_property [lindex [get_lib_cells -of_objects $cell] 0] name]
+  }
+
+  proc clock_loads {net} {
+    global clock_pin
+    set found {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [gate_master $cell]
+      if {[regexp {^ICG} $master]} {
+        lappend found [list gate [get_full_name $cell] [get_property $pin lib_pin_name]]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set next [get_nets -quiet -of_objects $output]
+          if {[llength $next]} { lappend found {*}[clock_loads $next] }
+        }
+      } elseif {[info exists clock_pin([get_full_name $pin])]} {
+        lappend found [list register [get_full_name $cell] [get_property $pin lib_pin_name]]
+      } else {
+        lappend found [list other [get_full_name $pin] $master]
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      lappend found [list other [get_full_name $port] port]
+    }
+    return $found
+  }
+
+  set out [open $::env(GATES) w]
+  puts $out "clock gates $gate_count"
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+  foreach gate $gates {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    set gated [get_nets -quiet -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
+    puts $out "gate [get_full_name $gate] [gate_master $gate] [get_property $enable slack_max]"
+    if {![llength $gated]} continue
+    foreach load [clock_loads $gated] {
+      puts $out "load [get_full_name $gate] [join $load { }]"
+    }
+  }
+  close $out
+  puts "clock gates [llength $gates] of $gate_count written to $::env(GATES)"
+}
 
 # Start, end and slack of the worst setup paths, one a path group and endpoint
 if {[info exists ::env(PATHS)]} {
