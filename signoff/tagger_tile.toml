@@ -33,3 +33,17 @@ load_ff = 4
 what = "unread_input"
 names = ["c_bus[34]", "c_bus[35]", "c_bus[36]"]
 reason = "the pair unit uses the pT and angles of each broadcast constituent, never its particle ID, which only the own constituent's embedding reads"
+
+# Release 1.2 targets, 10% below release 1.1's synthesized cells (46,620)
+# and SS power (11.50 mW), and an outline under 12,600 um2 (13,262)
+[[goal]]
+figure = "synth_cells"
+max = 41950
+
+[[goal]]
+figure = "power_mw"
+max = 10.35
+
+[[goal]]
+figure = "die_area_um2"
+max = 12600
