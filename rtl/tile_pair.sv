@@ -398,7 +398,7 @@ module tile_pair
   end
 
   // Stage 10: pair store, one clock gate an entry
-  logic [15:0] st_bias [NB_PAIR][16][2];
+  logic [NB_PAIR-1:0][15:0][1:0][15:0] st_bias;
   logic [NB_PAIR-1:0][15:0] st_pad;
 
   for (genvar bank = 0; bank < NB_PAIR; bank++) begin : g_bank

@@ -89,23 +89,25 @@ module tile_softmax
   endfunction
 
   // Score rows
-  logic signed [19:0] st_row_score [2][16];
-  logic [15:0]        st_row_pad [2];
+  logic [1:0][15:0][19:0] st_row_score;
+  logic [1:0][15:0]       st_row_pad;
 
   // The padding bits are read with each score, so the row needs no bank of its own
   assign pad_bank = sc_pbank;
 
   for (genvar row = 0; row < 2; row++) begin : g_row
     for (genvar idx = 0; idx < 16; idx++) begin : g_entry
-      assign gate_enable[gate_index(row, idx)] = sc_we && sc_row == 1'(row) && sc_idx == 4'(idx);
+      localparam int GATE = gate_index(row, idx);
 
-      always_ff @(posedge gate_clk[gate_index(row, idx)]) begin
+      assign gate_enable[GATE] = sc_we && sc_row == 1'(row) && sc_idx == 4'(idx);
+
+      always_ff @(posedge gate_clk[GATE]) begin
         st_row_score[row][idx] <= sc_val;
       end
     end
 
     // the padding word loads with the row's first score
-    always_ff @(posedge gate_clk[gate_index(row, 0)]) begin
+    always_ff @(posedge gate_clk[16 * row]) begin
       st_row_pad[row] <= pad_bits;
     end
   end
@@ -193,7 +195,7 @@ module tile_softmax
   localparam int PART_ROWS = csa_rows(SUM_ROWS, SUM_LEVELS);
   localparam int PART_DEPTH = csa_depth(PART_ROWS);
 
-  logic [7:0] key_e [16];
+  logic [15:0][7:0] key_e;
 
   for (genvar j = 0; j < 16; j++) begin : g_key
     logic [19:0] shifted;
@@ -230,7 +232,7 @@ module tile_softmax
 
   logic        sm2_valid;
   logic        sm2_row;
-  logic [7:0]  sm2_e [2][16];
+  logic [1:0][15:0][7:0] sm2_e;
   logic [11:0] sm2_part [PART_ROWS];
 
   assign gate_enable[GATE_SM2] = sm1_valid;
@@ -285,8 +287,8 @@ module tile_softmax
 
   // Stage 4 (R and p), kept per row. An all-padding row has S = 0 and every
   // e = 0, so its weights come out 0 whatever p and R hold.
-  logic [14:0] sm4_recip [2];
-  logic [3:0]  sm4_msb [2];
+  logic [1:0][14:0] sm4_recip;
+  logic [1:0][3:0]  sm4_msb;
   logic [3:0]  sum_msb;
   logic [5:0]  sum_mant;
 
