@@ -371,6 +371,10 @@ Bring-up
    jet is admitted from the second frame start on.
 
 An image built for a different lane count or schedule is not compatible.
+The tile is also built for its schedule: each lane group has only the
+hardware of the operations that the schedule gives it (Microarchitecture,
+Lanes and groups), so a new schedule means a new tile, a new top and a
+new sign-off, not only a new program.
 
 The register port's master must lower ``cfg_req`` within four ``cfg_clk``
 cycles of seeing ``cfg_ack`` at 1 (Interface, Register port and Resets).

@@ -66,6 +66,37 @@ A projection result is readable as an operand from cycle n+5. A value sum
 whose last term issues at ``m`` is readable from ``m+6``. A score for key
 ``j`` issued at ``n`` is in the score row from cycle ``n+4``.
 
+Each group is built only for the operations that the schedule gives it.
+The schedule generator writes into the schedule package the opcodes that
+each group issues (``GROUP_OPS``) and, for every opcode and index, the
+groups that issue it (``ROW_GROUPS``). ``tile_lane_group`` and
+``tile_ctrl`` take their operand legs, their decode and their select and
+flag registers from ``GROUP_OPS``, and ``tile_state`` takes each row's
+write sources from ``ROW_GROUPS``. A new schedule regenerates the package,
+and the groups are rebuilt to match it. At 24 lanes the groups issue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Opcodes
+     - Not built
+   * - 0
+     - EMB, Q1, K1, V1, O1, Q2, K2, V2, O2, S1, S2
+     - value sums (lane final adds, accumulators, ``ln5_`` requantization,
+       weight and value operands), CLS
+   * - 1
+     - Q1, V1, O1, Q2, K2, V2, O2, CLS, S1, VS1
+     - embedding operand and pid bias, layer-2 query operand
+   * - 2
+     - Q1, K1, Q2, V2, O2, S1, S2, VS2
+     - embedding operand and pid bias, layer-1 output-row operand
+
+Because the control word comes only from the sequencer's program, which
+the same generator writes, a group never receives an opcode outside its
+set. A tile built this way runs only the schedule it was built from
+(Integration notes).
+
 Operations
 ~~~~~~~~~~
 
@@ -214,6 +245,19 @@ The schedule generator computes ``NB_PAIR`` and ``NB_H`` from the
 lifetimes and proves that a bank is never reused while its jet still
 needs it.
 
+Every store loads through a clock gate (the kit's integrated clock gate
+behind ``tagger_clock_gate``) whose enable is the store's write
+condition, so a store that holds its value draws no clock power and has
+no hold multiplexer. The gates are one for each pair-store entry (bank and
+key, 48 at ``NB_PAIR = 3``), each score-row entry (row and key, 32, the
+row's padding word with key 0), each ``h`` bank, each row of ``q`` (per
+layer), ``k_word`` and ``v_word``, each ``o`` row, ``cls``, ``x_word``,
+the own constituent, the pid bias and the constants. The softmax stages
+load behind ``smx``, the valid bit of the stage before them or ``aw``,
+and the value-sum accumulators of a group behind its accumulate enable.
+The pair unit's pipeline, the last-score register and the running maximum
+stay on the free clock. In shift mode ``scan_en`` opens every gate.
+
 Control word
 ~~~~~~~~~~~~
 
@@ -251,8 +295,12 @@ Bus timing at the tile
 
 Every broadcast input (``w_word``, ``k_bus``, ``v_bus``, ``c_bus``,
 ``c_own``, ``ctl_word``) is registered at the tile's port (``pt_``) and
-again in one clone register per group or unit (``cl_``). The value seen by
-an operation issued at cycle ``n`` is on the tile's port during ``n - 2``.
+again in a second register (``cl_``). The value seen by an operation
+issued at cycle ``n`` is on the tile's port during ``n - 2``. The weight
+word, key and value have one second register each, clocked only in a
+cycle before a group issues (and, for the weight word, before a state
+load), and every group reads its slot of it. The control fields have one
+copy per group or unit.
 
 Weight word layout
 ------------------
