@@ -11,11 +11,38 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $stripe_width \
   -spacing $stripe_spacing -pitch $stripe_pitch -offset $stripe_offset
-add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 # A VSS and VDD pair of the widest M6 through the middle of each tile row,
-# where the sign-off analysis takes each tile's current from its stripes
+# where the sign-off analysis takes each tile's current from its stripes.
+# pdngen drops a strap that would touch one of the other net, and a strap
+# over a tile's pin edge shuts in its M5 pins, so the plain M6 straps take
+# the offset that keeps them furthest from both rows' pairs and pin edges.
 set centre_offset [expr {$m + $h / 2 - ([dbu $centre_width] + [dbu $centre_spacing]) / 2}]
+set pair [expr {2 * [dbu $centre_width] + [dbu $centre_spacing]}]
+set pair_centre [expr {$centre_offset + $pair / 2}]
+set half [expr {[dbu $m6_pitch] / 2}]
+set keep_out [list \
+  $pair_centre [expr {$pair / 2}] \
+  [expr {$pair_centre + $h + $S}] [expr {$pair / 2}] \
+  [expr {$m + $h}] [dbu $tile_pin_depth] \
+  [expr {$m + $h + $S}] [dbu $tile_pin_depth]]
+set m6_offset -1
+set best -1
+for {set offset [dbu $m6_width]} {$offset < [dbu $m6_width] + $half} {incr offset [dbu 0.002]} {
+  set worst $half
+  foreach {centre reach} $keep_out {
+    set phase [expr {($centre - $offset) % $half}]
+    set gap [expr {min($phase, $half - $phase) - $reach - [dbu $m6_width] / 2}]
+    set worst [expr {min($worst, $gap)}]
+  }
+  if {$worst > $best} { set best $worst; set m6_offset $offset }
+}
+if {$best < [dbu $m6_clearance]} {
+  error [format "no M6 offset keeps the plain straps %.3f um from the centre pairs and pin edges (best %.3f um)" \
+    $m6_clearance [um $best]]
+}
+puts [format "M6 straps from %.3f um, %.3f um clear of the centre pairs and the tiles' pin edges" [um $m6_offset] [um $best]]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch $m6_pitch -offset [um $m6_offset]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_stripe -grid top -layer M6 -width $centre_width -spacing $centre_spacing \
   -pitch [um [expr {$h + $S}]] -offset [um $centre_offset]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \

@@ -110,6 +110,11 @@ set m6_pitch 10.8
 # 2.3 um of M5 and gathered on one 0.288 um strap.
 set centre_width 0.544
 set centre_spacing 0.096
+# The plain M6 straps keep at least m6_clearance from a centre pair and
+# from the band of tile_pin_depth along a tile's pin edge, where the
+# router reaches the tile's M5 pins from M6.
+set m6_clearance 0.2
+set tile_pin_depth 0.3
 set m7_width 0.544
 set m7_pitch 21.6
 # M8 and M9 carry no signals, so their straps take two thirds of each
