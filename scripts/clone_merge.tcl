@@ -50,15 +50,21 @@ proc driver_name {net} {
   }
 }
 
-# Clone sets: registers that take the same data
+# Clone sets: registers that take the same data on the same clock. Entries
+# of a store behind gates of their own share their data but load in
+# different cycles, so they are no clones.
 set by_source {}
 foreach register [all_registers -cells] {
   set inst [$block findInst [get_full_name $register]]
   set data [$inst findITerm D]
+  set clock [$inst findITerm CLK]
   if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { error "register [$inst getName] has no clock net" }
   set source [data_source [$data getNet]]
   if {$source eq ""} continue
-  dict lappend by_source [$source getName] [$inst getName]
+  set clock_source [data_source [$clock getNet]]
+  if {$clock_source eq ""} { error "the clock of [$inst getName] is tied" }
+  dict lappend by_source [list [$source getName] [$clock_source getName]] [$inst getName]
 }
 
 # The original is the first name in dictionary order (group 0, the west
@@ -67,8 +73,9 @@ foreach register [all_registers -cells] {
 # output of the same name.
 set sets [open $::env(SETS) w]
 set merged 0
-dict for {source names} $by_source {
+dict for {key names} $by_source {
   if {[llength $names] < 2} continue
+  set source [lindex $key 0]
   set names [lsort -dictionary $names]
   set original [$block findInst [lindex $names 0]]
   puts $sets [list [driver_name [$block findNet $source]] {*}$names]

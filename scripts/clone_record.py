@@ -254,8 +254,8 @@ def main():
     out.write(
         "A clone is a register that takes the same data in the same cycle as another, so that each "
         "copy drives only part of the loads. The sets below were found on the floorplan database of "
-        "each level as registers whose D pins share a net, followed back through buffers, with "
-        "tie-driven nets left out. Each level's section lists them by register name, then the "
+        "each level as registers whose D pins share a net and whose clock pins share a net, each "
+        "followed back through buffers, with tie-driven nets left out. Each level's section lists them by register name, then the "
         "registers that feed them, then the registers of the same kind that have no twin.\n\n"
         "The figures before cloning come from a scripted variant of placement. It reads the "
         "floorplan database, moves the loads of every copy to its original (the first name in "
