@@ -6,10 +6,14 @@ Tile
 
 The tile is twice as tall as wide. Its core is sized at 58% utilization
 from the synthesized area with every flop counted as its scan flop, which
-gives 81.432 x 162.864 um for the 46,544 cells of the trial synthesis (the
-plan's 60 x 120 um assumed 26,000 cells). All 722 signal pins sit on the
+gives 73.224 x 146.448 um for the 34,275 cells of the release 1.2 RTL.
+Releases 1.0 and 1.1 had 81.432 x 162.864 um for 46,620 cells, and the
+plan's 60 x 120 um assumed 26,000 cells. All 722 signal pins sit on the
 south edge, the short edge that faces the spine, alternating between M3
-and M5 at a 0.110 um step, with the clock at the middle of the edge. The
+and M5 at a 0.099 um step (0.110 um on the wider tile), with the clock at
+the middle of the edge. With two pin layers and two tracks between pins
+on each, a pin needs a step of one M5 track (0.048 um), so the cells and
+not the pins set the outline down to a width of about 37 um. The
 pair unit and the port registers lie next to the pins, the lane groups
 further up. Routing and the supply use M1 to M5, and the supply reaches
 the top as M5 stripes.
@@ -45,7 +49,7 @@ and straps, that is 20 bits per um, so ``S = 60`` um.
      - Built (after snapping to the track grid and rows)
    * - Tile ``w`` x ``h``
      - 60 x 120 um
-     - 81.432 x 162.864 um
+     - 73.224 x 146.448 um
    * - Channel ``ch``
      - 6 um
      - 6.048 um
@@ -54,20 +58,22 @@ and straps, that is 20 bits per um, so ``S = 60`` um.
      - 59.940 um
    * - Margin ``m``
      - 3 um
-     - 4.536 um
+     - 4.212 um
    * - Hub ``C``
      - 50 um
-     - 92.664 um
+     - 92.016 um
    * - Die
      - 572 x 286 um
-     - 789.480 x 394.740 um
+     - 722.520 x 361.260 um
 
 Channel and margin are whole multiples of 0.108 um, the least common
 multiple of the site width (0.054 um) and the M3 track pitch (0.036 um),
 so that every tile's M3 pins stand on the top's M3 tracks; the tile width
-(81.432 um) is a multiple of it as well. The margin is the first such
+(73.224 um) is a multiple of it as well. The margin is the first such
 value from 4.0 um that also puts every tile row on the top's row grid
-(the tile is 603.2 rows tall): 4.536 um. With channel and margin rounded
+(the tile is 542.4 rows tall): 4.212 um. Releases 1.0 and 1.1, with the
+wider tile, had a margin of 4.536 um, a hub of 92.664 um and a die of
+789.480 x 394.740 um. With channel and margin rounded
 to sites only (5.994 and 4.266 um), half the tiles stood 18 nm off the M3
 tracks and detailed routing stopped at their pins.
 
@@ -216,9 +222,18 @@ through the middle of each tile row, with strap centres at y = 85.648 and
 86.288 um and at 308.452 and 309.092 um. Each stripe's mid-point then
 lies 0.32 um from a strap nearly twice as wide (1.89 times).
 
-The nearest 0.288 um straps lie at y = 83.7 and 89.1 um and at 305.1 and
-310.5 um, so none overlaps a pair, and the closest edges (309.364 and
-310.356 um) are 0.99 um apart. The DRC and LVS checks of the centre-strap
+The nearest 0.288 um straps lay at y = 83.7 and 89.1 um and at 305.1 and
+310.5 um on the outline of releases 1.0 and 1.1, so none overlapped a pair,
+and the closest edges (309.364 and 310.356 um) were 0.99 um apart. That
+held by chance. On the outline of the release 1.2 tile a plain VSS strap
+stood 0.04 um from the VDD strap of the south row's pair, the grid
+generator dropped that VDD strap, and the top's record run read 14.3 mV
+(2.28%) on VDD at the middle of every south-row tile against 7 mV in the
+north row (Runs, Release 1.2 tile work). The grid stage now searches the
+plain straps' offset over one half pitch for the largest clearance from
+both rows' pairs and from a 0.3 um band along each tile row's pin edge,
+and fails below 0.2 um. On the release 1.2 outline the plain straps start
+at 0.908 um and stand 0.464 um clear, and both pairs are whole. The DRC and LVS checks of the centre-strap
 run (Runs, Top power grid) judge the spacing and the nets. The tile's
 signal pins all lie on its south edge, the pairs pass clear of the SRAM,
 and no top-level pin lies on M6 within 1.2 um of either pair in the

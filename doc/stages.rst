@@ -17,7 +17,9 @@ holds. Cycle numbers count from the issue cycle ``n`` of the operation.
      - every input bus as it arrives at the tile edge
    * - ``cl_``
      - ``tile_ports``
-     - one clone of the buses a lane group, the pair unit or the stores
+     - the second register of the buses: one copy of the operand words for
+       every group and the stores, the pair unit's constituent, and the
+       control fields per group or unit
        read, and of the control word
    * - ``ct_``
      - ``tile_ctrl``

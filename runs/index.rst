@@ -219,6 +219,17 @@ clocks are still ideal. Records of the runs follow the table.
      -
      -
      -
+   * - release-1.2-work
+     - both
+     - 1a7bc23 RTL, record runs
+     - clock gates, one copy of the operand words, lane groups by operation; tile SIGNOFF PASS, top failed drop on VDD and mutants
+     - +48.8 tile, +43.2 top (sign-off)
+     - 0
+     - +7.7 tile, +9.5 top (FF, sign-off)
+     - 27 tracks (top)
+     - 0
+     - 10,724 tile, 261,018 top
+     - 34,275 and 35,288 (synthesis)
 
 .. toctree::
 
@@ -238,3 +249,4 @@ clocks are still ideal. Records of the runs follow the table.
    drc-windows
    release-1.1
    power-breakdown-1.1
+   release-1.2-work

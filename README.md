@@ -52,6 +52,33 @@ of most figures).
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, both levels | `make handoff`: 9 views of each level pass their check |
 
+## Release 1.2 work
+
+The main branch holds the tile work for release 1.2 (runs/release-1.2-work):
+clock gates in place of the stores' hold multiplexers, one gated copy of
+the operand words in place of the per-group clones, and lane groups built
+for the operations the schedule gives them, with the tile's and the top's
+outlines derived again from the new cell area. Function, latency,
+interval, clock, modes and every sign-off bar are those of release 1.1.
+The goals below stand in the project's own sign-off configurations
+(signoff/tagger_tile.toml, signoff/tagger.toml), not in the locked limits.
+The measured column comes from the record runs of this work on the
+release 1.2 RTL (1a7bc23): the tile's whole sign-off run gave SIGNOFF
+PASS with its four goals met, and the top's run met both of its goals
+and failed two checks, listed under Open.
+
+| Goal | Release 1.1 | Bound | Record runs |
+| --- | --- | --- | --- |
+| Tile cells after synthesis | 46,620 | at most 41,950 | 34,275 |
+| Tile power at SS on the workload | 11.50 mW | at most 10.35 mW | 6.66 mW |
+| Top power at SS on the workload | 203.2 mW | at most 185.0 mW | 125.8 mW (each tile at 6.66 mW) |
+| Tile die area | 13,262 um2 | at most 12,600 um2 | 10,724 um2 (73.224 x 146.448 um) |
+| Top die area | 311,639 um2 | at most 300,000 um2 | 261,018 um2 (722.520 x 361.260 um) |
+
+Release 1.2 itself, one `make signoff SIGNOFF_ARGS=--release` from a
+clean clone, has not been run. The figures in the table of targets above
+are still those of release 1.1.
+
 ## What is closed and what is open
 
 Closed: the specification and review tables (including the power
@@ -69,17 +96,30 @@ corners, flat timing, the grid budget at SS, floorplans; 23 of 23 pass
 in the release 1.1 run), power and static drop judged at SS at both
 levels, the hand-off views (`make handoff`) and the integration notes.
 
-**RTL freeze** is declared as of commit 1c2b494, the RTL's last change
-(see the specification's RTL freeze section). From here on an RTL change
-needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared as of commit 1a7bc23, the last change of the
+release 1.2 tile work; releases 1.0 and 1.1 were frozen at 1c2b494 (see
+the specification's RTL freeze section for the reason it moved). From
+here on an RTL change needs a reason from a report, a review or a failing
+test.
 
 Open:
 
+- Release 1.2 work, the top's record run: the static drop on VDD read
+  2.28% against 2% (14.3 mV at the middle of every south-row tile),
+  because the grid generator had dropped the VDD strap of the south
+  row's centre pair, which a plain M6 strap touched on the new outline.
+  The grid stage now places the plain straps clear of both pairs (commit
+  b872269); that top routes with no violation, but its drop has not been
+  measured again, and the top's figures in runs/signoff.csv are those of
+  the run without the fix. Its mutant check caught 25 of 30 against a bar
+  of 26 with the locked bench; the row in tb/pending gives the survivors,
+  four of which no test can show.
 - The DRC deck ran on the sign-off command's sample of 10 um windows,
-  and again on the released layouts with further seeds
+  and on release 1.1's layouts again with further seeds
   (runs/drc-windows): 146 of the tile's 153 windows in 13 runs and
   1,458 of the top's 3,160 in four. No judged marker was found; the
-  other windows were not run.
+  other windows were not run. The release 1.2 layouts have had the
+  sign-off's own sample only.
 - The sign-off analysis takes the wires' resistance from the kit at no
   particular temperature, so the drop in the wires at 100 C is not
   measured.
@@ -94,9 +134,11 @@ Open:
   cycles or more has a transfer acknowledged before a core reset carried
   out again after it (design review RST-1). The RTL is frozen and was
   not changed.
-- Mutant survivors: seven at the top and six in the tile, each listed in
-  tb/README.rst with the reason no port shows it, worked out from the RTL
-  and the schedule rather than proved.
+- Mutant survivors: in release 1.1, seven at the top and six in the
+  tile; on the release 1.2 RTL, three in the tile's record run (30 of 30
+  and 17 of 20 in control logic caught) and five in the top's.
+  Each is listed in tb/README.rst with the reason no port shows it,
+  worked out from the RTL and the schedule rather than proved.
 - The cell counts are well over the plan's estimates; the specification
   gives the corrected estimates by unit.
 
