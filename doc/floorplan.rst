@@ -233,7 +233,9 @@ north row (Runs, Release 1.2 tile work). The grid stage now searches the
 plain straps' offset over one half pitch for the largest clearance from
 both rows' pairs and from a 0.3 um band along each tile row's pin edge,
 and fails below 0.2 um. On the release 1.2 outline the plain straps start
-at 0.908 um and stand 0.464 um clear, and both pairs are whole. The DRC and LVS checks of the centre-strap
+at 0.908 um and stand 0.464 um clear, both pairs are whole, and the
+sign-off's ir check alone reads 1.26% on VDD and 1.17% on VSS (Runs,
+Release 1.2 tile work). The DRC and LVS checks of the centre-strap
 run (Runs, Top power grid) judge the spacing and the nets. The tile's
 signal pins all lie on its south edge, the pairs pass clear of the SRAM,
 and no top-level pin lies on M6 within 1.2 um of either pair in the

@@ -216,9 +216,20 @@ straps through the south tile row had lost its VDD strap, which the grid
 generator dropped because a plain VSS strap stood 0.04 um from it on the
 new outline (Floorplan, Power grid). Commit b872269 moves the plain
 straps clear of both pairs and of the tiles' pin edges; with it the top
-routes with no violation and both pairs are whole, but the sign-off's
-drop on that grid has not been measured yet. The top's figures in
-runs/signoff.csv are those of this run, on the grid without the fix.
+routes with no violation and both pairs are whole. ``signoff run
+signoff/tagger.toml --only ir -j 4`` on that top, built from b872269 in a
+work tree of its own with this run's routed tile and the tile's run
+folder beside it (2,132 s, SIGNOFF PARTIAL, the power check run with it),
+reads:
+
+.. code-block:: text
+
+   drop/VDD pass 1.2578 % (at most 2), 7.92 mV at u_wmem.u_sram (389.441, 237.312)
+   drop/VSS pass 1.1714 % (at most 2), 7.38 mV at u_tile_3 (199.236, 77.49)
+
+The top's whole sign-off run on that grid has not been made. The top's
+figures in runs/signoff.csv are those of the run above, on the grid
+without the fix.
 
 The top's mutant check fell one short of its bar (Testbench notes,
 Mutant survivors): four of its five survivors change no port under the

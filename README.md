@@ -109,9 +109,11 @@ Open:
   because the grid generator had dropped the VDD strap of the south
   row's centre pair, which a plain M6 strap touched on the new outline.
   The grid stage now places the plain straps clear of both pairs (commit
-  b872269); that top routes with no violation, but its drop has not been
-  measured again, and the top's figures in runs/signoff.csv are those of
-  the run without the fix. Its mutant check caught 25 of 30 against a bar
+  b872269). That top routes with no violation, and the sign-off's ir
+  check alone (`--only ir`, which ran the power check with it) reads
+  1.26% on VDD and 1.17% on VSS on it; the top's whole run on it has not
+  been made, and the top's figures in runs/signoff.csv are those of the
+  run without the fix. Its mutant check caught 25 of 30 against a bar
   of 26 with the locked bench; the row in tb/pending gives the survivors,
   four of which no test can show.
 - The DRC deck ran on the sign-off command's sample of 10 um windows,
