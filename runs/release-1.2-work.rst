@@ -174,7 +174,9 @@ Both runs were made with ``--record`` from the working tree at the
 release 1.2 RTL, into the command's default folders, the tile's first
 (``-j 12``, 3,122 s) and then the top's (``-j 12``) with ``make
 signoff-own`` beside it; the whole sequence took 10,464 s. Their figures
-are in runs/signoff.csv.
+are in runs/signoff.csv, and their output in
+runs/signoff-tagger_tile-1.2-work.txt and runs/signoff-tagger-1.2-work.txt
+(the ir check on the mended grid in runs/signoff-tagger-ir-1.2-work.txt).
 
 .. code-block:: text
 
