@@ -95,6 +95,35 @@ def unit_of(name):
     return ".".join(unit)
 
 
+def pin_bits(cell, outputs):
+    """Net bits at a cell's output pins, or at its input pins."""
+    return [b for pin, nets in cell[2] if (pin in OUTPUT_PINS) == outputs for b in nets if b is not None]
+
+
+def assign_by_sink(cells, unit, seeds, driver):
+    """Each cell without a unit takes the unit of the nearest seed that it feeds."""
+    queue = collections.deque(seeds)
+    while queue:
+        index = queue.popleft()
+        for bit in pin_bits(cells[index], False):
+            source = driver.get(bit)
+            if source is not None and source not in unit:
+                unit[source] = unit[index]
+                queue.append(source)
+
+
+def assign_by_driver(cells, unit, seeds, loads):
+    """Each cell still without a unit takes the unit of the nearest seed that drives it."""
+    queue = collections.deque(seeds)
+    while queue:
+        index = queue.popleft()
+        for bit in pin_bits(cells[index], True):
+            for load in loads[bit]:
+                if load not in unit:
+                    unit[load] = unit[index]
+                    queue.append(load)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -103,11 +132,10 @@ def main(argv=None):
     module, ports, cells = read_netlist(args.netlist)
     macros = {c for c, _, _ in cells if not re.search(r"_ASAP7_75t_(L|SL|R)$", c)}
 
-    # drivers and loads of every net bit
+    # drivers and loads of every net bit; the ports drive no cell's unit
     driver = {}
     loads = collections.defaultdict(list)
-    for bit in ports["input"]:
-        driver[bit] = ("port", None)
+    port_bits = set(ports["input"])
     for index, (cell_type, name, pins) in enumerate(cells):
         if cell_type in macros:
             continue
@@ -116,9 +144,9 @@ def main(argv=None):
                 if bit is None:
                     continue
                 if pin in OUTPUT_PINS:
-                    if bit in driver:
+                    if bit in driver or bit in port_bits:
                         fail(f"net {bit} has two drivers")
-                    driver[bit] = ("cell", index)
+                    driver[bit] = index
                 else:
                     loads[bit].append(index)
 
@@ -133,33 +161,12 @@ def main(argv=None):
         else:
             fixed[index] = unit_of(name) or module
 
-    def inputs(index):
-        return [b for pin, nets in cells[index][2] if pin not in OUTPUT_PINS for b in nets if b is not None]
-
-    def outputs(index):
-        return [b for pin, nets in cells[index][2] if pin in OUTPUT_PINS for b in nets if b is not None]
-
-    # logic goes with the nearest register that it feeds
+    # logic goes with the nearest register that it feeds, and logic that
+    # feeds only ports or macros with the nearest cell that drives it
     unit = dict(fixed)
-    queue = collections.deque(fixed)
-    while queue:
-        index = queue.popleft()
-        for bit in inputs(index):
-            source = driver.get(bit)
-            if source and source[0] == "cell" and source[1] not in unit:
-                unit[source[1]] = unit[index]
-                queue.append(source[1])
+    assign_by_sink(cells, unit, fixed, driver)
     fed_by_sink = len(unit) - len(fixed)
-
-    # logic that feeds only ports or macros goes with the nearest cell that drives it
-    queue = collections.deque(unit)
-    while queue:
-        index = queue.popleft()
-        for bit in outputs(index):
-            for load in loads[bit]:
-                if load not in unit:
-                    unit[load] = unit[index]
-                    queue.append(load)
+    assign_by_driver(cells, unit, list(unit), loads)
     orphans = [i for i in logic if i not in unit]
     if orphans:
         fail(f"{len(orphans)} logic cells reach no register, first {cells[orphans[0]][1]}")
@@ -179,13 +186,13 @@ def main(argv=None):
                 continue
             seen.add(index)
             stack.append((index, True))
-            for bit in outputs(index):
+            for bit in pin_bits(cells[index], True):
                 for load in loads[bit]:
                     if load not in fixed and load not in seen:
                         stack.append((load, False))
     for index in order:
         units = set()
-        for bit in outputs(index):
+        for bit in pin_bits(cells[index], True):
             for load in loads[bit]:
                 units |= {fixed[load]} if load in fixed else reach.get(load, set())
         reach[index] = units

@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-from cell_units import OUTPUT_PINS, read_netlist, unit_of
+from cell_units import OUTPUT_PINS, assign_by_driver, assign_by_sink, pin_bits, read_netlist, unit_of
 
 CLASSES = ("clock", "sequential", "combinational")
 CLASS_NAMES = {"clock": "clock network", "sequential": "registers", "combinational": "combinational logic"}
@@ -192,12 +192,6 @@ def main(argv=None):
                 else:
                     loads[bit].append(index)
 
-    def inputs(index):
-        return [b for pin, nets in cells[index][2] if pin not in OUTPUT_PINS for b in nets if b is not None]
-
-    def outputs(index):
-        return [b for pin, nets in cells[index][2] if pin in OUTPUT_PINS for b in nets if b is not None]
-
     # registers, clock gates and tie cells carry their RTL path
     unit = {}
     buffers = []
@@ -223,7 +217,7 @@ def main(argv=None):
     def sink_units(index):
         if index not in sinks:
             sinks[index] = set()
-            for bit in outputs(index):
+            for bit in pin_bits(cells[index], True):
                 for load in loads[bit]:
                     if load in fixed:
                         sinks[index].add(unit[load])
@@ -238,26 +232,11 @@ def main(argv=None):
         unit[index] = next(iter(reached)) if len(reached) == 1 else CLOCK_TREE
     own_buffers = sum(1 for i in buffers if unit[i] != CLOCK_TREE)
 
-    # logic goes with the nearest register that it feeds
-    queue = collections.deque(sorted(fixed))
-    while queue:
-        index = queue.popleft()
-        for bit in inputs(index):
-            source = driver.get(bit)
-            if source is not None and source not in unit:
-                unit[source] = unit[index]
-                queue.append(source)
+    # logic goes with the nearest register that it feeds, and logic that
+    # feeds only ports with the nearest cell that drives it
+    assign_by_sink(cells, unit, sorted(fixed), driver)
     fed_by_sink = sum(1 for i in logic if i in unit)
-
-    # logic that feeds only ports goes with the nearest cell that drives it
-    queue = collections.deque(i for i in unit if unit[i] != CLOCK_TREE)
-    while queue:
-        index = queue.popleft()
-        for bit in outputs(index):
-            for load in loads[bit]:
-                if load not in unit:
-                    unit[load] = unit[index]
-                    queue.append(load)
+    assign_by_driver(cells, unit, [i for i in unit if unit[i] != CLOCK_TREE], loads)
     orphans = [i for i in logic if i not in unit]
     if orphans:
         fail(f"{len(orphans)} logic cells reach no register, first {cells[orphans[0]][1]}")
