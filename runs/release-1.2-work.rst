@@ -218,7 +218,10 @@ straps through the south tile row had lost its VDD strap, which the grid
 generator dropped because a plain VSS strap stood 0.04 um from it on the
 new outline (Floorplan, Power grid). Commit b872269 moves the plain
 straps clear of both pairs and of the tiles' pin edges; with it the top
-routes with no violation and both pairs are whole. ``signoff run
+routes with no violation and both pairs are whole. With the clearance
+bound raised to 3 um in a copy of the layout scripts, the top's floorplan
+stage stops with "no M6 offset keeps the plain straps 3.000 um from the
+centre pairs and pin edges (best 0.464 um)". ``signoff run
 signoff/tagger.toml --only ir -j 4`` on that top, built from b872269 in a
 work tree of its own with this run's routed tile and the tile's run
 folder beside it (2,132 s, SIGNOFF PARTIAL, the power check run with it),
