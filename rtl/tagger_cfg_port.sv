@@ -1,7 +1,11 @@
 // The cfg_clk side of the register port. A request from the master is
-// captured into the xfer_* registers and held as a four-phase level towards
-// the core, whose acknowledge comes back through a synchronizer. Read data is
-// a clk-domain register that is stable while the acknowledge is up, so it is
+// captured into the xfer_* registers and raised as a four-phase level towards
+// the core, whose acknowledge comes back through a synchronizer. The request
+// to the core falls on the edge at which the port takes that acknowledge and
+// raises cfg_ack, whatever the master then does with cfg_req, so a core reset
+// alone can never find a request that was already served still up and serve
+// it again. cfg_ack stays up until the master lowers cfg_req. Read data is a
+// clk-domain register that is stable while the acknowledge is up, so it is
 // sampled here only after the synchronized acknowledge has been seen.
 module tagger_cfg_port (
   input  logic        cfg_clk,
@@ -37,7 +41,8 @@ module tagger_cfg_port (
   );
 
   // A new transfer waits until the core has dropped its acknowledge, which
-  // also covers the return to idle after a reset of this side alone.
+  // follows the fall of the request at done, and also covers the return to
+  // idle after a reset of this side alone.
   assign port_idle = !xfer_req && !cfg_ack;
   assign start = port_idle && cfg_req && !ack_sync;
   assign done = xfer_req && !cfg_ack && ack_sync;
@@ -52,7 +57,7 @@ module tagger_cfg_port (
     end else begin
       if (start) begin
         xfer_req <= 1'b1;
-      end else if (release_ack) begin
+      end else if (done) begin
         xfer_req <= 1'b0;
       end
 
