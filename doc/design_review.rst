@@ -309,22 +309,25 @@ test or run in this repository that covers it. Test names are the testbench's ru
      - Floorplan, Power grid; Runs, Closure run, First full pass and Top
        power grid
    * - RST-1
-     - A master that holds ``cfg_req`` five or more ``cfg_clk`` cycles
-       after it sees ``cfg_ack`` has a transfer that was acknowledged
-       before ``rst_n`` fell carried out a second time after the core
-       reset, because the core serves any request still up when it leaves
-       its reset. A ``CTRL`` write of ``enable`` then leaves the engine
-       enabled after the reset.
+     - A write acknowledged just before or during a core reset (``rst_n``
+       alone) is carried out a second time after it if the master still
+       holds ``cfg_req`` when the core leaves the reset, because the core
+       serves any request that is still up then. A ``CTRL`` write of
+       ``enable`` then leaves the engine enabled after the reset.
      - medium
-     - The Interface page (Resets) requires the master to lower
-       ``cfg_req`` within four ``cfg_clk`` cycles of seeing ``cfg_ack``,
-       which every master that lowers it on the next edge meets. The RTL
-       is frozen and unchanged. Removing the limit would need the core to
-       wait for the synchronized request to fall before it serves after
-       its reset.
-     - ``reset_core_xfer`` (a write held four cycles, every reset start);
-       with ``+hold=5`` the same run fails at every ``cfg_clk`` phase
-       (testbench notes, Resets in transfers)
+     - The register port ends its request to the core on the edge at which
+       it takes the core's acknowledge and raises ``cfg_ack``, whatever the
+       master then does with ``cfg_req``, so the request is down well before
+       the core can leave a reset. ``cfg_ack`` stays up until ``cfg_req``
+       falls, and a new transfer starts only after the synchronized
+       acknowledge has fallen. The master may hold ``cfg_req`` for any
+       time.
+     - ``reset_core_xfer``: a master that samples ``cfg_ack`` and drives
+       ``cfg_req`` on rising edges of ``cfg_clk`` holds a write 0 to 10
+       cycles, a minimum-length ``rst_n`` starts in every ``clk`` cycle
+       from the request to past the fall of ``cfg_ack``, a transfer counts
+       as acknowledged before ``rst_n`` if ``cfg_ack`` rose first, and a
+       write carried out twice fails the run
 
 The release 1.2 tile change (clock gates in place of hold multiplexers,
 lane groups built for the operations the schedule gives them, one copy of

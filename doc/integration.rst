@@ -376,10 +376,9 @@ hardware of the operations that the schedule gives it (Microarchitecture,
 Lanes and groups), so a new schedule means a new tile, a new top and a
 new sign-off, not only a new program.
 
-The register port's master must lower ``cfg_req`` within four ``cfg_clk``
-cycles of seeing ``cfg_ack`` at 1 (Interface, Register port and Resets).
-After ``rst_n`` alone it reads ``CTRL`` again, because a write in flight
-at the reset may have landed before or after it.
+After ``rst_n`` alone the register port's master reads ``CTRL`` again,
+because a write in flight at the reset may have landed before or after it
+(Interface, Resets).
 
 Scan
 ----

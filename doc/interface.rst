@@ -154,11 +154,11 @@ Register port
 
 A transfer is a four-phase handshake on ``cfg_clk``. The master drives
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``. It holds
-all four until ``cfg_ack`` rises, then lowers ``cfg_req`` within four
-``cfg_clk`` cycles (Resets gives the reason). ``cfg_ack``
-falls after ``cfg_req`` has fallen, and the master starts the next
-transfer only after it has seen ``cfg_ack`` at 0. ``cfg_rdata`` is valid
-while ``cfg_ack`` is 1 and is 0 otherwise.
+all four until ``cfg_ack`` rises, then lowers ``cfg_req`` at once or any
+number of cycles later. ``cfg_ack`` falls after ``cfg_req`` has fallen,
+and the master starts the next transfer only after it has seen
+``cfg_ack`` at 0. ``cfg_rdata`` is valid while ``cfg_ack`` is 1 and is 0
+otherwise.
 
 While the core is in reset (``rst_n`` low, or its synchronizer and reset
 pipeline not yet released) a request is held, not lost, and is
@@ -270,13 +270,6 @@ value from before or after the reset, and a weight commit lands in either
 case. For example, a write that sets ``CTRL.enable`` as ``rst_n`` falls
 may leave the engine enabled or not, so the master reads ``CTRL`` after a
 core reset.
-
-These rules hold when the master lowers ``cfg_req`` within four
-``cfg_clk`` cycles after it sees ``cfg_ack`` at 1. The core serves any
-request that is still up when it leaves its reset, about 35 ``clk``
-cycles after ``rst_n`` rises. A transfer whose request is still held then
-is carried out a second time, even when it was acknowledged before
-``rst_n`` fell.
 
 ``cfg_rst_n`` alone ends a transfer in progress: ``cfg_ack`` goes to 0,
 and a write that had already reached the core has taken effect, otherwise

@@ -131,11 +131,15 @@ Open:
   synchronizers' form and timing are left to the sign-off's crossings
   check. The RTL's reads past the output unit's seven entries, which its
   pointers never reach, may take any value in the netlist (tools/README).
-- A register-port master must lower `cfg_req` within four `cfg_clk`
-  cycles of seeing `cfg_ack` (Interface, Resets). One that holds it five
-  cycles or more has a transfer acknowledged before a core reset carried
-  out again after it (design review RST-1). The RTL is frozen and was
-  not changed.
+- The register port of releases 1.0 and 1.1 (RTL 1c2b494) carries out a
+  write acknowledged before a core reset a second time after it if the
+  master still holds `cfg_req` when the core leaves the reset (design
+  review RST-1). A master that keeps `cfg_req` up for three or more
+  rising `cfg_clk` edges after the first at which it sees `cfg_ack` can
+  meet this, so a master of those releases lowers `cfg_req` at that first
+  edge. The register port of the current RTL (a6e82b8) takes any hold.
+  The release 1.2 record runs were made on 1a7bc23, before it, and no
+  run on it is recorded.
 - Mutant survivors: in release 1.1, seven at the top and six in the
   tile; on the release 1.2 RTL, three in the tile's record run (30 of 30
   and 17 of 20 in control logic caught) and five in the top's.
@@ -162,9 +166,7 @@ levels (1.0 judged them at the typical corner), counts each tile in the
 top's power at the tile's own run's figure instead of a stated 13.167 mW,
 adds the top's equivalence proof and the bench runs outside the sign-off
 list (DROPS saturation, resets in register transfers) to `make
-signoff-own` and CI, runs the grid budget at SS, and states in the
-Interface page that a register-port master lowers `cfg_req` within four
-`cfg_clk` cycles of `cfg_ack` (design review RST-1). The RTL and the
+signoff-own` and CI, and runs the grid budget at SS. The RTL and the
 flow's layout scripts are unchanged: both levels' DEFs and GDS files are
 byte for byte those of 1.0, and every sign-off figure other than power
 and drop is the same.
