@@ -62,7 +62,8 @@ Ports
      - in
      - 1
      -
-     - register port clock, 100 MHz, asynchronous to ``clk``
+     - register port clock, 100 MHz, asynchronous to ``clk``, may stop
+       while no transfer is in progress (the engine needs only ``clk``)
    * - ``cfg_rst_n``
      - in
      - 1
@@ -137,7 +138,9 @@ A jet is dropped whole, and never produces a result, when:
   protocol-error count increments and the sticky protocol-error flag is
   set. A new first beat that cuts a jet short starts a new jet.
 
-A beat with ``cin_valid = 1`` and ``cin_first = 0`` outside a jet is
+A jet that starts too early and then breaks counts once, as an overrun
+drop, and also sets the protocol-error flag. While the engine is enabled,
+a beat with ``cin_valid = 1`` and ``cin_first = 0`` outside a jet is
 ignored and sets the protocol-error flag without counting a jet.
 
 Tag stream
@@ -157,8 +160,8 @@ A transfer is a four-phase handshake on ``cfg_clk``. The master drives
 all four until ``cfg_ack`` rises, then lowers ``cfg_req`` at once or any
 number of cycles later. ``cfg_ack`` falls after ``cfg_req`` has fallen,
 and the master starts the next transfer only after it has seen
-``cfg_ack`` at 0. ``cfg_rdata`` is valid while ``cfg_ack`` is 1 and is 0
-otherwise.
+``cfg_ack`` at 0. While ``cfg_ack`` is 1, ``cfg_rdata`` holds the read
+data of a read and 0 for a write. It is 0 while ``cfg_ack`` is 0.
 
 While the core is in reset (``rst_n`` low, or its synchronizer and reset
 pipeline not yet released) a request is held, not lost, and is
@@ -198,18 +201,34 @@ Registers
      - word ``w`` (0 to 7) of SRAM row ``r`` (0 to 63), bits
        ``[32w +: 32]`` of the row
 
-Any other address reads 0 and ignores writes.
+Bits outside the fields read 0 and ignore writes, and so does any other
+address.
 
 Engine enable and busy
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The engine runs while ``CTRL.enable`` is 1 or a jet is still in flight.
-``STATUS.busy`` is 1 while a jet is buffered, in flight or waiting for
-release. Clearing ``enable`` stops new jets from starting (beats are then
-ignored, and take no number) but lets every jet that has started finish
-and produce its result. After ``enable`` is set, the first frame runs
-without a jet while the constants are read, so a jet may start at any
-time but is admitted no earlier than the second frame start.
+Clearing ``enable`` stops new jets from starting but lets every jet that
+has started finish and produce its result. While ``enable`` is 0, a first
+beat starts no jet. It and the rest of its beats are ignored, like any
+other beat outside a started jet, and none of them takes a number or sets
+a flag. After ``enable`` is set, the first frame runs without a jet while
+the constants are read, so a jet may start at any time but is admitted no
+earlier than the second frame start.
+
+``STATUS.busy`` rises one ``clk`` edge after the edge that samples a
+jet's first beat. It stays 1 while a jet arrives, waits in the buffer, is
+in flight or waits for release, and a dropped jet keeps it at 1 only
+until it is dropped. A jet whose last beat is sampled at edge ``b`` is
+admitted at the first frame start ``F`` at or after ``b + 3``, and the
+engine keeps busy at 1 up to the end of the jet's fifth frame, edge
+``F + 5I``. For the last jet, busy falls one edge after the later of that
+edge and the edge ``b + LAT`` at which its result leaves. At ``I = 50``
+that is 1 to 32 ``clk`` cycles after the result. For example, with
+``enable`` set, one jet whose last beat is sampled at edge ``b`` and then
+``enable`` cleared, the jet is admitted at ``b + 48``, its result leaves
+at edge ``b + 271`` and busy falls at edge ``b + 299``. A weight read
+that reaches the core in between is refused.
 
 Weight memory
 ~~~~~~~~~~~~~
@@ -254,9 +273,15 @@ internal state changes on clock edges.
      - 4 ``cfg_clk`` cycles
      - the ``cfg_clk`` side of the register port
 
-``rst_n`` alone drops every jet in flight: no result appears for a jet
-whose last beat came before the reset ended. Because ``CTRL.enable`` is 0
-after the reset, no jet starts until it is set again.
+``rst_n`` takes effect at the fourth ``clk`` edge after it falls and
+``cfg_rst_n`` at the third ``cfg_clk`` edge after it falls, or one edge
+later if the synchronizer misses the first edge. Until then each side runs
+on, so a result due before then still leaves and the port can still
+acknowledge a transfer.
+
+``rst_n`` alone drops every jet in flight, and no result appears after it
+takes effect. Because ``CTRL.enable`` is 0 after the reset, no jet starts
+until it is set again.
 
 A transfer on the register port that meets ``rst_n`` alone is
 acknowledged once, and is carried out either before the reset or after

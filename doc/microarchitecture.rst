@@ -306,12 +306,12 @@ Weight word layout
 ------------------
 
 The weight SRAM row read for program offset ``t`` (0 to I-1) is row ``t``.
-Rows ``I`` to 63 are unused. A row holds one of three kinds of word, as
-the generated map ``sched/sram_map.json`` gives for each row:
+A row holds one of three kinds of word, as the generated map
+``sched/sram_map.json`` gives for each row:
 
 * Slot word: three slots of nine bytes (byte ``9g + f``: weight for lane
-  ``f`` of group ``g``; byte ``9g + 8``: bias). Bytes 27 to 31 are 0.
-  A slot that no operation reads is 0.
+  ``f`` of group ``g``; byte ``9g + 8``: bias). The map names the
+  operation and row of each slot or leaves it empty.
 * Particle-ID words ``PIDB0`` and ``PIDB1``: byte ``8p + f`` is
   ``Bpid[4h + p][f]``, for ``h`` = 0 and 1.
 * Constant word: bytes 0 to 20 hold ``s_emb``, ``s_q1``, ``s_k1``,
@@ -319,6 +319,12 @@ the generated map ``sched/sram_map.json`` gives for each row:
   ``s_sm2``, ``s_o2``, ``s_out2``, ``s_cls``, ``s_hsm``, ``s_pool``,
   ``s_head`` (low four bits of each byte), then ``a_1``, ``c_1``, ``a_2``,
   ``c_2``.
+
+The engine never reads rows ``I`` to 63, bytes 27 to 31 of a slot word,
+an empty slot, the bias byte of an EMB slot (EMB takes its bias from
+``pidb``), bytes 21 to 31 of the constant word or the upper four bits of
+a shift byte, so these may hold any value. The reference model's image
+holds 0 in all of them.
 
 Byte ``b`` of a row is bits ``[8b+7:8b]``. Note that slot bytes are 9
 wide in the count but not aligned to 8-byte boundaries.
