@@ -43,9 +43,11 @@ function-tile:
 # Bench runs outside the sign-off's list, which is kept under 40 s in all
 # because gate-level simulation and the mutants repeat it: the DROPS
 # counters up to saturation (Interface, Status registers; 436,880 clk
-# cycles) and the resets in register transfers (Interface, Resets; 92,510
-# to 115,890 cycles each), 27 s together in Verilator. They run in the
-# simulator, one target each. The bench reports a failed check in its last
+# cycles in Verilator, 433,880 in the simulator) and the resets in register
+# transfers (Interface, Resets). The reset_core_xfer run prints 517,710
+# cycles and takes about 40 s in Verilator, and each reset_both_xfer run
+# prints 89,640. They run in the simulator, one target each, 13.7 s for the
+# four with their compiles. The bench reports a failed check in its last
 # line and not in its exit code, so that line decides.
 BENCH_OWN_BUILD := build/bench_own
 BENCH_OWN_RUNS := saturate reset_core_xfer reset_both_xfer reset_both_xfer_random

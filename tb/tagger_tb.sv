@@ -19,6 +19,8 @@ module tagger_tb;
   localparam int SCRATCH_ROW = 63;
   localparam int CFG_TIMEOUT = 400;
   localparam real CFG_PERIOD = 10.0;
+  localparam real DRIVE_DELAY = 0.2;
+  localparam int HOLD_MAX = 10;
   localparam int ERROR_PRINTS = 30;
 
   // status bits
@@ -157,8 +159,9 @@ module tagger_tb;
   realtime cfg_request_time;
   realtime core_reset_time;
   realtime core_release_time;
-  realtime swept_request_time;
-  realtime swept_ack_time;
+  realtime swept_sample_time;
+  realtime swept_ack_rise;
+  bit ctrl_write_order [$];
   realtime cfg_end_time;
   bit cfg_prev_ack;
   logic cfg_req_sampled;
@@ -505,8 +508,8 @@ module tagger_tb;
   end
 
   // register port monitor
-  // The bench drives on falling edges, so the request is sampled on the
-  // rising edge, where the port samples it.
+  // Every master of the bench drives the request away from the rising edge,
+  // so it is sampled there as the port samples it.
   always @(posedge cfg_clk) begin
     cfg_req_sampled = cfg_req;
     cfg_reset_sampled = cfg_rst_n;
@@ -1442,66 +1445,101 @@ module tagger_tb;
     ctrl_write(32'h0, 1'b0);
   endtask
 
-  // a master that lowers cfg_req hold cycles after it sees cfg_ack
+  // The held master samples cfg_ack and drives cfg_req on rising edges of
+  // cfg_clk, as the block samples its own inputs. It drives DRIVE_DELAY after
+  // the edge, so the port samples the new value at the next edge.
+  task automatic held_edge(output bit ack);
+    @(posedge cfg_clk);
+    ack = cfg_ack === 1'b1;
+    if (ack != cfg_prev_ack)
+      abort_run("bench: the held master sampled cfg_ack after the edge had changed it");
+  endtask
+
+  // A transfer from the held master, requested just after the next rising
+  // edge. It sees cfg_ack at 1 on edge E1, keeps cfg_req high for hold more
+  // cycles and lowers it just after edge E1 + hold. The length runs from the
+  // request to the edge at which the master sees cfg_ack at 0.
   task automatic held_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
-                               input int hold, output logic [31:0] read_data);
+                               input int hold, output logic [31:0] read_data, output int length);
+    realtime request_time;
+    realtime previous_edge;
     int count;
-    cfg_we <= write;
-    cfg_addr <= address;
-    cfg_wdata <= data;
-    cfg_req <= 1'b1;
-    cfg_request_time = $realtime;
+    bit ack;
+
+    @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    request_time = $realtime;
+
+    // first sample by the port, and the edge at which cfg_ack rose
+    previous_edge = request_time;
+    held_edge(ack);
+    swept_sample_time = $realtime;
+    if (ack)
+      fail($sformatf("cfg_ack already 1 as the port first samples the request to %h", address));
     count = 0;
-    do begin
-      @(negedge cfg_clk);
+    while (!ack) begin
+      previous_edge = $realtime;
+      held_edge(ack);
       count++;
       if (count > CFG_TIMEOUT)
         abort_run($sformatf("no cfg_ack for address %h within %0d cfg_clk cycles", address, CFG_TIMEOUT));
-    end while (cfg_ack !== 1'b1);
+    end
+    swept_ack_rise = previous_edge;
     read_data = cfg_rdata;
-    cfg_ack_time = $realtime;
-    cfg_to_ack = count;
+
     repeat (hold)
-      @(negedge cfg_clk);
-    cfg_req <= 1'b0;
+      @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    cfg_req = 1'b0;
     do begin
-      @(negedge cfg_clk);
+      held_edge(ack);
       count++;
       if (count > CFG_TIMEOUT)
         abort_run($sformatf("cfg_ack stuck at 1 for address %h", address));
-    end while (cfg_ack !== 1'b0);
-    cfg_total = count;
-    cfg_end_time = $realtime;
+    end while (ack);
+    length = $rtoi(($realtime - request_time) / period_ns + 0.5);
   endtask
 
-  task automatic transfer_length(input bit write, input logic [15:0] address, input logic [31:0] data,
-                                 input int hold, output int cycles);
+  task automatic held_length(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             input int hold, output int length);
     logic [31:0] unused;
+    repeat (3)
+      @(posedge cfg_clk);
+    held_transfer(write, address, data, hold, unused, length);
+  endtask
+
+  // length of a transfer from the falling-edge master
+  task automatic transfer_length(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output int cycles);
+    logic [31:0] unused;
+    bit acked;
     repeat (4)
       @(negedge cfg_clk);
-    held_transfer(write, address, data, hold, unused);
+    cfg_transfer(write, address, data, unused, acked, -1, 1'b1);
     cycles = $rtoi((cfg_end_time - cfg_request_time) / period_ns + 0.5);
   endtask
 
-  // last reset start of a sweep, 4 cfg_clk cycles after cfg_ack falls
+  // last reset start of a sweep, 4 cfg_clk cycles after the master sees cfg_ack at 0
   function automatic int sweep_end(int length);
     return length + $rtoi(4.0 * CFG_PERIOD / period_ns);
   endfunction
 
-  // Transfers under a reset start on an idle port. The reset is asserted on
-  // the clk falling edge delay cycles after the first one that follows the
-  // request. Here rst_n alone, at its minimum length.
+  // Transfers of the held master under a reset, on an idle port. The reset
+  // is asserted on the clk falling edge delay cycles after the first one
+  // that follows the request. Here rst_n alone, at its minimum length.
   task automatic core_reset_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                                      input int hold, input int delay, output logic [31:0] read_data);
-    repeat (4)
-      @(negedge cfg_clk);
+    int length;
+    repeat (3)
+      @(posedge cfg_clk);
     fork
+      held_transfer(write, address, data, hold, read_data, length);
       begin
-        held_transfer(write, address, data, hold, read_data);
-        swept_request_time = cfg_request_time;
-        swept_ack_time = cfg_ack_time;
-      end
-      begin
+        wait (cfg_req === 1'b1);
         repeat (delay + 1)
           @(negedge clk);
         rst_n <= 1'b0;
@@ -1515,23 +1553,25 @@ module tagger_tb;
   endtask
 
   // A request that the port first samples while rst_n is low is held and
-  // carried out after the reset. One acknowledged before rst_n fell was
-  // carried out before it. In between either order is allowed, but a later
-  // reset start must not move a transfer from before the reset to after it.
-  function automatic void check_order(string what, int delay, bit ahead, inout bit seen_ahead,
-                                      inout int first_ahead);
-    if (core_reset_time < swept_request_time + CFG_PERIOD / 2.0) begin
+  // carried out after the reset. A transfer whose cfg_ack rose before rst_n
+  // fell was carried out before it, and so was one whose cfg_ack rose while
+  // rst_n was low, because the core serves nothing during the reset. In
+  // between either order is allowed, but a later reset start must not move
+  // a transfer from before the reset to after it.
+  function automatic void check_order(string what, bit ahead, inout bit seen_ahead, inout int first_ahead,
+                                      input int delay);
+    if (core_reset_time < swept_sample_time) begin
       if (ahead)
-        fail($sformatf("%s, rst_n at %0d: a request made during rst_n was carried out before it", what, delay));
-      if (swept_ack_time <= core_release_time)
-        fail($sformatf("%s, rst_n at %0d: a request made during rst_n was acknowledged before it ended", what,
-                       delay));
+        fail($sformatf("%s: a request first sampled during rst_n was carried out before it", what));
+      if (swept_ack_rise <= core_release_time)
+        fail($sformatf("%s: a request first sampled during rst_n was acknowledged before it ended", what));
+    end else if (swept_ack_rise < core_reset_time && !ahead) begin
+      fail($sformatf("%s: cfg_ack rose before rst_n fell, but the transfer took effect after the reset", what));
+    end else if (swept_ack_rise < core_release_time && !ahead) begin
+      fail($sformatf("%s: cfg_ack rose during rst_n, but the transfer took effect after the reset", what));
     end
-    if (swept_ack_time < core_reset_time && !ahead)
-      fail($sformatf("%s, rst_n at %0d: acknowledged before rst_n but carried out after it", what, delay));
     if (seen_ahead && !ahead)
-      fail($sformatf("%s, rst_n at %0d: carried out after the reset, an earlier reset start left it before",
-                     what, delay));
+      fail($sformatf("%s: carried out after the reset, an earlier reset start left it before", what));
     if (ahead && !seen_ahead)
       first_ahead = delay;
     seen_ahead |= ahead;
@@ -1543,7 +1583,27 @@ module tagger_tb;
       cfg_write(wmem_address(row, w), value[32 * w +: 32]);
   endtask
 
-  // CTRL write of enable, which the reset clears if it came first
+  // failed starts of a sweep, for its summary line
+  function automatic void count_failed(int errors_before, int delay, inout int failed, inout int first_failed,
+                                       inout int last_failed);
+    if (errors == errors_before)
+      return;
+    if (failed == 0)
+      first_failed = delay;
+    last_failed = delay;
+    failed++;
+  endfunction
+
+  function automatic string failed_text(int failed, int first_failed, int last_failed);
+    if (failed == 0)
+      return "";
+    return $sformatf(", %0d starts failed (%0d to %0d)", failed, first_failed, last_failed);
+  endfunction
+
+  // CTRL write of enable, which the reset clears if it came first. CTRL at
+  // 1 after a transfer that must have come first shows a second write. The
+  // hold changes nothing before the master lowers cfg_req, so a write that
+  // rst_n met before cfg_ack rose must take the order it took at hold 0.
   task automatic sweep_ctrl_write(int hold);
     logic [31:0] data;
     string what;
@@ -1552,27 +1612,44 @@ module tagger_tb;
     bit ahead;
     bit seen_ahead;
     int first_ahead;
+    int errors_before;
+    int failed;
+    int first_failed;
+    int last_failed;
+
     what = $sformatf("CTRL write held %0d cycles", hold);
-    transfer_length(1'b1, ADDR_CTRL, 32'h1, hold, length);
+    if (hold == 0)
+      ctrl_write_order.delete();
+    held_length(1'b1, ADDR_CTRL, 32'h1, hold, length);
     cfg_write(ADDR_CTRL, 32'h0);
     last = sweep_end(length);
     seen_ahead = 1'b0;
     first_ahead = -1;
+    failed = 0;
     for (int delay = 0; delay <= last; delay++) begin
+      errors_before = errors;
       core_reset_transfer(1'b1, ADDR_CTRL, 32'h1, hold, delay, data);
       cfg_read(ADDR_CTRL, data);
       if (data !== 32'h0 && data !== 32'h1)
         fail($sformatf("%s, rst_n at %0d: CTRL then reads %h", what, delay, data));
       ahead = data === 32'h0;
-      check_order(what, delay, ahead, seen_ahead, first_ahead);
+      check_order($sformatf("%s, rst_n at %0d, CTRL then reads %0h", what, delay, data), ahead, seen_ahead,
+                  first_ahead, delay);
+      if (hold == 0)
+        ctrl_write_order.push_back(ahead);
+      else if (errors == errors_before && core_reset_time < swept_ack_rise && delay < ctrl_write_order.size() &&
+               ahead != ctrl_write_order[delay])
+        fail($sformatf("%s, rst_n at %0d, CTRL then reads %0h: rst_n fell before cfg_ack rose, %s", what, delay,
+                       data, "and the order differs from that at hold 0"));
       if (!ahead)
         cfg_write(ADDR_CTRL, 32'h0);
+      count_failed(errors_before, delay, failed, first_failed, last_failed);
     end
-    $display("rst_n in a %s (%0d clk cycles): starts 0 to %0d, write before the reset from %0d", what,
-             length, last, first_ahead);
+    $display("rst_n in a %s (%0d clk cycles): starts 0 to %0d, write before the reset from %0d%s", what, length,
+             last, first_ahead, failed_text(failed, first_failed, last_failed));
   endtask
 
-  // run: rst_n alone in every clk cycle of a register write, a weight commit and two reads
+  // run: rst_n alone in every clk cycle of a register write at every hold, a weight commit and two reads
   task automatic run_reset_core_xfer();
     logic [31:0] cap;
     logic [31:0] data;
@@ -1583,10 +1660,13 @@ module tagger_tb;
     int length;
     int word;
     int last;
-    int hold;
     bit ahead;
     bit seen_ahead;
     int first_ahead;
+    int errors_before;
+    int failed;
+    int first_failed;
+    int last_failed;
 
     cfg_read(ADDR_CAP, cap);
     neighbour = random_row();
@@ -1596,16 +1676,15 @@ module tagger_tb;
     write_row(SCRATCH_ROW - 1, stored);
     write_row(SCRATCH_ROW, staged);
 
-    // the held write at the longest hold the Interface page allows, unless +hold=N
-    if (!$value$plusargs("hold=%d", hold))
-      hold = 4;
-    sweep_ctrl_write(0);
-    sweep_ctrl_write(hold);
+    for (int hold = 0; hold <= HOLD_MAX; hold++)
+      sweep_ctrl_write(hold);
 
     // weight commit, which lands either way
-    transfer_length(1'b1, wmem_address(SCRATCH_ROW, 7), 32'hc0deffff, 0, length);
+    held_length(1'b1, wmem_address(SCRATCH_ROW, 7), 32'hc0deffff, 0, length);
     last = sweep_end(length);
+    failed = 0;
     for (int delay = 0; delay <= last; delay++) begin
+      errors_before = errors;
       value = 32'hc0de0000 + 32'(delay);
       core_reset_transfer(1'b1, wmem_address(SCRATCH_ROW, 7), value, 0, delay, data);
       cfg_read(wmem_address(SCRATCH_ROW, 7), data);
@@ -1616,35 +1695,43 @@ module tagger_tb;
       if (data !== staged[32 * word +: 32])
         fail($sformatf("commit, rst_n at %0d: word %0d reads %h, expected %h", delay, word, data,
                        staged[32 * word +: 32]));
+      count_failed(errors_before, delay, failed, first_failed, last_failed);
     end
     staged[255:224] = value;
-    $display("rst_n in a weight commit (%0d clk cycles): starts 0 to %0d", length, last);
+    $display("rst_n in a weight commit (%0d clk cycles): starts 0 to %0d%s", length, last,
+             failed_text(failed, first_failed, last_failed));
 
     // CTRL read with enable set, 1 from before the reset or 0 from after it
     cfg_write(ADDR_CTRL, 32'h1);
-    transfer_length(1'b0, ADDR_CTRL, '0, 0, length);
+    held_length(1'b0, ADDR_CTRL, '0, 0, length);
     last = sweep_end(length);
     seen_ahead = 1'b0;
     first_ahead = -1;
+    failed = 0;
     for (int delay = 0; delay <= last; delay++) begin
+      errors_before = errors;
       cfg_write(ADDR_CTRL, 32'h1);
       core_reset_transfer(1'b0, ADDR_CTRL, '0, 0, delay, data);
       if (data !== 32'h0 && data !== 32'h1)
         fail($sformatf("CTRL read, rst_n at %0d: reads %h", delay, data));
       ahead = data === 32'h1;
-      check_order("CTRL read", delay, ahead, seen_ahead, first_ahead);
+      check_order($sformatf("CTRL read, rst_n at %0d, reads %0h", delay, data), ahead, seen_ahead, first_ahead,
+                  delay);
       cfg_read(ADDR_CTRL, data);
       if (data !== 32'h0)
         fail($sformatf("CTRL read, rst_n at %0d: CTRL then reads %h", delay, data));
+      count_failed(errors_before, delay, failed, first_failed, last_failed);
     end
-    $display("rst_n in a CTRL read (%0d clk cycles): starts 0 to %0d, read before the reset from %0d",
-             length, last, first_ahead);
+    $display("rst_n in a CTRL read (%0d clk cycles): starts 0 to %0d, read before the reset from %0d%s", length,
+             last, first_ahead, failed_text(failed, first_failed, last_failed));
 
     // Weight read, each after a CAP read, so stale read data would show as CAP.
-    transfer_length(1'b0, wmem_address(SCRATCH_ROW - 1, 0), '0, 0, length);
+    held_length(1'b0, wmem_address(SCRATCH_ROW - 1, 0), '0, 0, length);
     last = sweep_end(length);
     cfg_read(ADDR_CAP, data);
+    failed = 0;
     for (int delay = 0; delay <= last; delay++) begin
+      errors_before = errors;
       word = delay % 8;
       core_reset_transfer(1'b0, wmem_address(SCRATCH_ROW - 1, word), '0, 0, delay, data);
       if (data !== stored[32 * word +: 32])
@@ -1653,8 +1740,10 @@ module tagger_tb;
       cfg_read(ADDR_CAP, data);
       if (data !== cap)
         fail($sformatf("weight read, rst_n at %0d: CAP then reads %h", delay, data));
+      count_failed(errors_before, delay, failed, first_failed, last_failed);
     end
-    $display("rst_n in a weight read (%0d clk cycles): starts 0 to %0d", length, last);
+    $display("rst_n in a weight read (%0d clk cycles): starts 0 to %0d%s", length, last,
+             failed_text(failed, first_failed, last_failed));
 
     expect_row(SCRATCH_ROW - 2, neighbour, "rst_n in transfers");
     expect_row(SCRATCH_ROW - 1, stored, "rst_n in transfers");
@@ -1767,7 +1856,7 @@ module tagger_tb;
     write_row(SCRATCH_ROW, staged);
 
     // CTRL write of enable: cleared if it came before the reset, and never carried out after it
-    transfer_length(1'b1, ADDR_CTRL, 32'h1, 0, length);
+    transfer_length(1'b1, ADDR_CTRL, 32'h1, length);
     cfg_write(ADDR_CTRL, 32'h0);
     last = sweep_end(length);
     acks = 0;
@@ -1785,7 +1874,7 @@ module tagger_tb;
              acks);
 
     // weight commit: lands if acknowledged, never after the reset, and again when repeated
-    transfer_length(1'b1, wmem_address(SCRATCH_ROW, 7), 32'hc0deffff, 0, length);
+    transfer_length(1'b1, wmem_address(SCRATCH_ROW, 7), 32'hc0deffff, length);
     previous = 32'hc0deffff;
     last = sweep_end(length);
     acks = 0;
@@ -1826,7 +1915,7 @@ module tagger_tb;
 
     // CTRL read with enable set: 1 if acknowledged, then 0
     cfg_write(ADDR_CTRL, 32'h1);
-    transfer_length(1'b0, ADDR_CTRL, '0, 0, length);
+    transfer_length(1'b0, ADDR_CTRL, '0, length);
     last = sweep_end(length);
     acks = 0;
     for (int delay = 0; delay <= last; delay++) begin
@@ -1844,7 +1933,7 @@ module tagger_tb;
              acks);
 
     // weight read after a CAP read, repeated when not acknowledged
-    transfer_length(1'b0, wmem_address(SCRATCH_ROW - 1, 0), '0, 0, length);
+    transfer_length(1'b0, wmem_address(SCRATCH_ROW - 1, 0), '0, length);
     last = sweep_end(length);
     acks = 0;
     cfg_read(ADDR_CAP, data);
@@ -2036,8 +2125,8 @@ module tagger_tb;
     cfg_ack_time = 0;
     core_reset_time = 0;
     core_release_time = 0;
-    swept_request_time = 0;
-    swept_ack_time = 0;
+    swept_sample_time = 0;
+    swept_ack_rise = 0;
     cfg_end_time = -1;
     lanes = 0;
     interval = 0;
@@ -2072,7 +2161,9 @@ module tagger_tb;
     read_capability();
     if (test_name == "saturate")
       watchdog_limit = 1200000;
-    else if (test_name == "reset_core_xfer" || test_name == "reset_both_xfer")
+    else if (test_name == "reset_core_xfer")
+      watchdog_limit = 1000000;
+    else if (test_name == "reset_both_xfer")
       watchdog_limit = 200000;
     else
       watchdog_limit = 40000 + 600 * interval;
