@@ -144,7 +144,9 @@ Open:
   tile; on the release 1.2 RTL, three in the tile's record run (30 of 30
   and 17 of 20 in control logic caught) and five in the top's.
   Each is listed in tb/README.rst with the reason no port shows it,
-  worked out from the RTL and the schedule rather than proved.
+  worked out from the RTL and the schedule rather than proved, except
+  the top's carry bit in the pair unit, which a constant row holds at 0
+  and which was proved equivalent on that unit.
 - The cell counts are well over the plan's estimates; the specification
   gives the corrected estimates by unit.
 
