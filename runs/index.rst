@@ -231,6 +231,18 @@ clocks are still ideal. Records of the runs follow the table.
      - 10,724 tile, 261,018 top
      - 34,275 and 35,288 (synthesis)
 
+   * - register-port-reset
+     - both
+     - a6e82b8 RTL, record runs
+     - register port's request ends at the acknowledge; both levels built anew; tile SIGNOFF PASS, top SIGNOFF OPEN (mutants, pending)
+     - +48.8 tile, +40.7 top (sign-off)
+     - 0
+     - +7.7 tile, +9.2 top (FF, sign-off)
+     - 17 tracks (top)
+     - 0
+     - 10,724 tile, 261,018 top
+     - 34,275 and 35,294 (synthesis)
+
 .. toctree::
 
    schedule-lanes
@@ -250,3 +262,4 @@ clocks are still ideal. Records of the runs follow the table.
    release-1.1
    power-breakdown-1.1
    release-1.2-work
+   register-port-reset
