@@ -28,29 +28,33 @@ are byte for byte those of release 1.0 (runs/release-1.0), whose
 typical-corner power and drop are given beside the SS figures. The
 release run's record check compared its figures with the SS record runs
 on the same layouts (runs/power-ss) within the command's tolerances (2%
-of most figures).
+of most figures). The last column comes from the record runs on the
+current RTL (runs/register-port-reset): both levels built from a6e82b8
+with the release 1.2 tile work, the tile's sign-off run (SIGNOFF PASS),
+the top's (SIGNOFF OPEN, its mutants pending) and `make signoff-own` (23
+of 23) beside it. They are not a release.
 
-| Target | Specification | Measured (release 1.1 run unless named) |
-| --- | --- | --- |
-| Latency, last beat to tag | at most 280 cycles, equal for every jet | 271 on every jet (spread 0), sign-off bench of both levels |
-| Interval at 24 lanes | one jet every 50 cycles | 50 (all jets accepted at spacing 50) |
-| Lanes | 16 to 28 | 24 (three jets per 150 ns slot need an interval of 50 or less; runs/schedule-lanes) |
-| Tile cells | 26,000 planned, ceiling 52,000 | 46,620 after synthesis, 51,711 routed |
-| Top's own cells | 16,000 planned, ceiling 32,000 | 35,369 after synthesis, 59,221 placed after routing (no tap, fill or decap) |
-| Tile setup and hold, SS and FF, 5% OCV | 1.0 GHz, hold 0 or more | +50.4 ps setup, +8.8 ps hold (sign-off) |
-| Top setup and hold | 1.0 GHz, hold at SS and FF | +57.8 ps setup, +9.0 ps hold (sign-off, all corners and both modes) |
-| Flat top with tiles | same targets | +44.0 ps setup SS, +23.3 ps hold SS, +8.8 ps hold FF, both modes (`make signoff-own`) |
-| Tile clock tree | skew and clock-pin slew (60 ps) | own script: 14.1 ps skew, 46.7 ps slew at SS |
-| Top clock | skew at the port registers | clk spread 52.4 ps over all 159,521 register clock pins (flat, SS) |
-| Static IR drop at SS | 1% in the tile, 2% at the top | tile 0.25% VDD, 0.28% VSS; top 1.84% VDD, 1.73% VSS (11.6 mV at `u_tile_14`) (sign-off); grid budget 0.79% VDD, 0.93% VSS (`make signoff-own`). Release 1.0 at TT (0.7 V): tile 0.25%, 0.29%; top 1.71%, 1.61% at the tiles' pins, 1.07% at the SRAM |
-| Power at SS | | tile 11.50 mW; top 203.2 mW with each tile at 11.50 mW and the SRAM's 3 mW (sign-off, workload run). Release 1.0 at TT: 13.17 and 232.0 mW |
-| SLVT share | at most 25% | tile 7.0%, top 0% |
-| Tile outline | 2:1 at 58%, at most 13,300 um2 | 81.432 x 162.864 um (13,262 um2), 58.1% at floorplan |
-| Top outline | 2:1, channels at most 12 um, at most 311,700 um2 | 789.48 x 394.74 um (311,639 um2), channels 6.048 um |
-| DRC, LVS, equivalence | kit deck, no open or short | pass at both levels (the top's equivalence with the 8,537 macro inputs); DRC on further windows (12 more seeds in the tile, 3 at the top) with no judged marker; the top's netlists proved equal to the RTL with tiles and SRAM as black boxes (`make top-eqcheck`, 35 s for both in the release 1.1 run) |
-| Mutants | at least 85%, control at least 70% | tile 93.3% and 80% control; top 86.7% and 85% control |
-| Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, both levels | `make handoff`: 9 views of each level pass their check |
+| Target | Specification | Release 1.1 run (unless named) | Record runs on a6e82b8 |
+| --- | --- | --- | --- |
+| Latency, last beat to tag | at most 280 cycles, equal for every jet | 271 on every jet (spread 0), sign-off bench of both levels | 271 on every jet (spread 0) |
+| Interval at 24 lanes | one jet every 50 cycles | 50 (all jets accepted at spacing 50) | 50 |
+| Lanes | 16 to 28 | 24 (three jets per 150 ns slot need an interval of 50 or less; runs/schedule-lanes) | 24 |
+| Tile cells | 26,000 planned, ceiling 52,000 | 46,620 after synthesis, 51,711 routed | 34,275 after synthesis, 41,307 routed |
+| Top's own cells | 16,000 planned, ceiling 32,000 | 35,369 after synthesis, 59,221 placed after routing (no tap, fill or decap) | 35,294 after synthesis, 59,382 placed after routing |
+| Tile setup and hold, SS and FF, 5% OCV | 1.0 GHz, hold 0 or more | +50.4 ps setup, +8.8 ps hold (sign-off) | +48.8 ps setup, +7.7 ps hold |
+| Top setup and hold | 1.0 GHz, hold at SS and FF | +57.8 ps setup, +9.0 ps hold (sign-off, all corners and both modes) | +40.7 ps setup, +9.2 ps hold |
+| Flat top with tiles | same targets | +44.0 ps setup SS, +23.3 ps hold SS, +8.8 ps hold FF, both modes (`make signoff-own`) | +27.6 ps setup SS, +24.0 ps hold SS, +7.7 ps hold FF, both modes |
+| Tile clock tree | skew and clock-pin slew (60 ps) | own script: 14.1 ps skew, 46.7 ps slew at SS | 24.7 ps skew, 46.3 ps slew at SS |
+| Top clock | skew at the port registers | clk spread 52.4 ps over all 159,521 register clock pins (flat, SS) | clk spread 36.5 ps over all 144,545 register clock pins |
+| Static IR drop at SS | 1% in the tile, 2% at the top | tile 0.25% VDD, 0.28% VSS; top 1.84% VDD, 1.73% VSS (11.6 mV at `u_tile_14`) (sign-off); grid budget 0.79% VDD, 0.93% VSS (`make signoff-own`). Release 1.0 at TT (0.7 V): tile 0.25%, 0.29%; top 1.71%, 1.61% at the tiles' pins, 1.07% at the SRAM | tile 0.20% VDD, 0.18% VSS; top 1.26% VDD (7.96 mV at the SRAM), 1.22% VSS; grid budget 0.68% VDD, 0.62% VSS |
+| Power at SS |  | tile 11.50 mW; top 203.2 mW with each tile at 11.50 mW and the SRAM's 3 mW (sign-off, workload run). Release 1.0 at TT: 13.17 and 232.0 mW | tile 6.94 mW; top 131.3 mW (workload 25,740 cycles, see Release 1.2 work) |
+| SLVT share | at most 25% | tile 7.0%, top 0% | tile 8.8%, top 0% |
+| Tile outline | 2:1 at 58%, at most 13,300 um2 | 81.432 x 162.864 um (13,262 um2), 58.1% at floorplan | 73.224 x 146.448 um (10,724 um2), 58.0% at floorplan |
+| Top outline | 2:1, channels at most 12 um, at most 311,700 um2 | 789.48 x 394.74 um (311,639 um2), channels 6.048 um | 722.520 x 361.260 um (261,018 um2), channels 6.048 um |
+| DRC, LVS, equivalence | kit deck, no open or short | pass at both levels (the top's equivalence with the 8,537 macro inputs); DRC on further windows (12 more seeds in the tile, 3 at the top) with no judged marker; the top's netlists proved equal to the RTL with tiles and SRAM as black boxes (`make top-eqcheck`, 35 s for both in the release 1.1 run) | pass at both levels (the top's equivalence with the 8,537 macro inputs) on the sign-off's sample of DRC windows; the top's netlists proved equal to the RTL with tiles and SRAM as black boxes (`make signoff-own`, 20 s) |
+| Mutants | at least 85%, control at least 70% | tile 93.3% and 80% control; top 86.7% and 85% control | tile 100% and 85% control; top 83.3% (open, in tb/pending) and 95% control |
+| Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | tile 100% and 100%, top 100% and 100% |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, both levels | `make handoff`: 9 views of each level pass their check | HANDOFF |
 
 ## Release 1.2 work
 
@@ -62,16 +66,22 @@ outlines derived again from the new cell area. Function, latency,
 interval, clock, modes and every sign-off bar are those of release 1.1.
 The goals below stand in the project's own sign-off configurations
 (signoff/tagger_tile.toml, signoff/tagger.toml), not in the locked limits.
-The measured column comes from the record runs of this work on the
-release 1.2 RTL (1a7bc23): the tile's whole sign-off run gave SIGNOFF
-PASS with its four goals met, and the top's run met both of its goals
-and failed two checks, listed under Open.
+The measured column comes from the record runs on the RTL of a6e82b8
+(runs/register-port-reset), the release 1.2 tile work with the register
+port's handshake mended, both levels built anew: the tile's whole
+sign-off run gave SIGNOFF PASS with its four goals met, and the top's
+gave SIGNOFF OPEN, with both of its goals met and its mutant check, in
+tb/pending, the only item open. The powers are averages over the
+workload run, which the mended handshake shortened from 28,690 to 25,740
+cycles by ending each register transfer one `cfg_clk` cycle sooner; the
+tile's energy on it fell from 191.0 to 178.7 nJ, while its average rose
+from the 6.66 mW of the work's first record run (1a7bc23) to 6.94 mW.
 
 | Goal | Release 1.1 | Bound | Record runs |
 | --- | --- | --- | --- |
 | Tile cells after synthesis | 46,620 | at most 41,950 | 34,275 |
-| Tile power at SS on the workload | 11.50 mW | at most 10.35 mW | 6.66 mW |
-| Top power at SS on the workload | 203.2 mW | at most 185.0 mW | 125.8 mW (each tile at 6.66 mW) |
+| Tile power at SS on the workload | 11.50 mW | at most 10.35 mW | 6.94 mW |
+| Top power at SS on the workload | 203.2 mW | at most 185.0 mW | 131.3 mW (each tile at 6.94 mW) |
 | Tile die area | 13,262 um2 | at most 12,600 um2 | 10,724 um2 (73.224 x 146.448 um) |
 | Top die area | 311,639 um2 | at most 300,000 um2 | 261,018 um2 (722.520 x 361.260 um) |
 
@@ -96,26 +106,21 @@ corners, flat timing, the grid budget at SS, floorplans; 23 of 23 pass
 in the release 1.1 run), power and static drop judged at SS at both
 levels, the hand-off views (`make handoff`) and the integration notes.
 
-**RTL freeze** is declared as of commit 1a7bc23, the last change of the
-release 1.2 tile work; releases 1.0 and 1.1 were frozen at 1c2b494 (see
-the specification's RTL freeze section for the reason it moved). From
+**RTL freeze** is declared as of commit a6e82b8, the register port's
+handshake change, on top of the release 1.2 tile work (1a7bc23); releases
+1.0 and 1.1 were frozen at 1c2b494 (see the specification's RTL freeze
+section for the reasons it moved). From
 here on an RTL change needs a reason from a report, a review or a failing
 test.
 
 Open:
 
-- Release 1.2 work, the top's record run: the static drop on VDD read
-  2.28% against 2% (14.3 mV at the middle of every south-row tile),
-  because the grid generator had dropped the VDD strap of the south
-  row's centre pair, which a plain M6 strap touched on the new outline.
-  The grid stage now places the plain straps clear of both pairs (commit
-  b872269). That top routes with no violation, and the sign-off's ir
-  check alone (`--only ir`, which ran the power check with it) reads
-  1.26% on VDD and 1.17% on VSS on it; the top's whole run on it has not
-  been made, and the top's figures in runs/signoff.csv are those of the
-  run without the fix. Its mutant check caught 25 of 30 against a bar
-  of 26 with the locked bench; the row in tb/pending gives the survivors,
-  four of which no test can show.
+- The top's mutant check catches 25 of 30 (83.3%, bar 85%), with the
+  same five survivors on 1a7bc23 and a6e82b8, so the top's run is
+  SIGNOFF OPEN with the row in tb/pending. None of the five can change an
+  output: `tile_pair.sv:385` is proved equivalent on the pair unit, and
+  four change no port under the frame schedule by reasoning (testbench
+  notes). The check tries no survivor for equivalence at this size.
 - The DRC deck ran on the sign-off command's sample of 10 um windows,
   and on release 1.1's layouts again with further seeds
   (runs/drc-windows): 146 of the tile's 153 windows in 13 runs and
@@ -137,9 +142,9 @@ Open:
   review RST-1). A master that keeps `cfg_req` up for three or more
   rising `cfg_clk` edges after the first at which it sees `cfg_ack` can
   meet this, so a master of those releases lowers `cfg_req` at that first
-  edge. The register port of the current RTL (a6e82b8) takes any hold.
-  The release 1.2 record runs were made on 1a7bc23, before it, and no
-  run on it is recorded.
+  edge. The register port of the current RTL (a6e82b8) takes any hold;
+  the bench's `reset_core_xfer` sweeps holds of 0 to 10 cycles on it
+  (runs/register-port-reset).
 - Mutant survivors: in release 1.1, seven at the top and six in the
   tile; on the release 1.2 RTL, three in the tile's record run (30 of 30
   and 17 of 20 in control logic caught) and five in the top's.
