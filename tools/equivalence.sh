@@ -3,7 +3,8 @@
 # Proves a synthesized netlist, or a placed database with scan_en held at 0
 # and the scan outputs taken off, equal to the RTL. Only a proof passes.
 # CLOCKS (default clk) and BLACK_BOXES (module names) in the environment
-# serve a design with several clocks or with macros.
+# serve a design with several clocks or with macros. BUDGET_WALL_S bounds
+# the checker's run (default 3600 s).
 set -e
 top=$1 work=$2 stages=$3 kind=$4 design=$5
 shift 5
@@ -82,7 +83,7 @@ fi
   [ "$(echo $clocks | wc -w)" -gt 1 ] && echo "control_rule: off"
   echo "hints: ['in/stages']"
   [ -n "$constants" ] && echo "$constants"
-  echo "budget_wall_s: 3600"
+  echo "budget_wall_s: ${BUDGET_WALL_S:-3600}"
   echo "threads: ${THREADS:-8}"
   echo "report_json: 'report.json'"
 } > "$work/job.yaml"
