@@ -20,6 +20,7 @@ include flow/signoff.mk
 include flow/records.mk
 include flow/handoff.mk
 include project.mk
+include tools/mutant_proof.mk
 
 .PHONY: help
 help:
@@ -34,12 +35,13 @@ help:
 	@echo "make top-check      floorplan and scan targets of the placed top"
 	@echo "make top-early      early sign-off of the placed top"
 	@echo "make top-eqcheck    equivalence of the top's netlists with the RTL, tiles and SRAM as black boxes"
+	@echo "make mutant-proof   equivalence of the top's surviving mutant at tile_pair.sv:385, with a control that must differ"
 	@echo "make pictures       pictures of the placed tile and top"
 	@echo "make tile-cts tile-route tile-gds tile-final-views"
 	@echo "                    the tile's clock tree, route, GDS and routed views"
 	@echo "make top-cts top-route top-gds"
 	@echo "                    the top's clock tree, route and merged GDS"
-	@echo "make signoff-own    the project's own measurements (scan flush, reset from X, top equivalence, long bench runs, SLVT, stage slack, cloning,"
+	@echo "make signoff-own    the project's own measurements (scan flush, reset from X, top equivalence, mutant proof, long bench runs, SLVT, stage slack, cloning,"
 	@echo "                    clock tree, flat timing of the top with its tiles, floorplans)"
 	@echo "make bench-own      the bench's runs outside the sign-off list (saturation, resets in transfers)"
 	@echo "make signoff        both levels to GDS, the sign-off command on each, the own measurements, pictures"

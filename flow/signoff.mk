@@ -95,6 +95,8 @@ signoff-own:
 	$(OWN_CHECK) --name "reset from X" --figure '^reset from X' --log $(OWN_LOGS)/reset_x.log '$(OWN_RESET)'; \
 	$(OWN_CHECK) --name "equivalence, top" --figure 'Verdict: ' --log $(OWN_LOGS)/eqcheck_top.log \
 	  '$(MAKE) --no-print-directory -o top-place top-eqcheck'; \
+	$(OWN_CHECK) --name "mutant proof, tile_pair.sv:385" --figure '^mutant proof, ' --log $(OWN_LOGS)/mutant_proof.log \
+	  '$(MAKE) --no-print-directory mutant-proof THREADS=$(OWN_THREADS)'; \
 	for run in $(BENCH_OWN_RUNS); do \
 	  $(OWN_CHECK) --name "bench $$run" --figure '^[0-9]+ jets started' --log $(OWN_LOGS)/bench_$$run.log \
 	    "$(MAKE) --no-print-directory bench-$$run"; \

@@ -1,0 +1,5 @@
+# Pair unit alone, for the mutant proof of the bias tree (times in ps)
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay 0 -clock clk [all_inputs -no_clocks]
+set_output_delay 0 -clock clk [all_outputs]

@@ -102,9 +102,11 @@ both modes, the project's own measurements (`make signoff-own`: scan
 shift through all chains of both levels, reset from X, the top's
 equivalence proof, the bench runs outside the sign-off list, SLVT share,
 stage slack, cloning record of both levels, tile clock tree at three
-corners, flat timing, the grid budget at SS, floorplans; 23 of 23 pass
-in the release 1.1 run), power and static drop judged at SS at both
-levels, the hand-off views (`make handoff`) and the integration notes.
+corners, flat timing, the grid budget at SS, floorplans, the proof of
+the top's surviving mutant at tile_pair.sv:385 (`make mutant-proof`);
+the release 1.1 run passed all 23 it had then), power and static drop
+judged at SS at both levels, the hand-off views (`make handoff`) and the
+integration notes.
 
 **RTL freeze** is declared as of commit a6e82b8, the register port's
 handshake change, on top of the release 1.2 tile work (1a7bc23); releases
@@ -151,7 +153,7 @@ Open:
   Each is listed in tb/README.rst with the reason no port shows it,
   worked out from the RTL and the schedule rather than proved, except
   the top's carry bit in the pair unit, which a constant row holds at 0
-  and which was proved equivalent on that unit.
+  and which `make mutant-proof` proves equivalent on that unit.
 - The cell counts are well over the plan's estimates; the specification
   gives the corrected estimates by unit.
 
