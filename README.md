@@ -54,7 +54,7 @@ of 23) beside it. They are not a release.
 | DRC, LVS, equivalence | kit deck, no open or short | pass at both levels (the top's equivalence with the 8,537 macro inputs); DRC on further windows (12 more seeds in the tile, 3 at the top) with no judged marker; the top's netlists proved equal to the RTL with tiles and SRAM as black boxes (`make top-eqcheck`, 35 s for both in the release 1.1 run) | pass at both levels (the top's equivalence with the 8,537 macro inputs) on the sign-off's sample of DRC windows; the top's netlists proved equal to the RTL with tiles and SRAM as black boxes (`make signoff-own`, 20 s) |
 | Mutants | at least 85%, control at least 70% | tile 93.3% and 80% control; top 86.7% and 85% control | tile 100% and 85% control; top 83.3% (open, in tb/pending) and 95% control |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | tile 100% and 100%, top 100% and 100% |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, both levels | `make handoff`: 9 views of each level pass their check | HANDOFF |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, both levels | `make handoff`: 9 views of each level pass their check | `make handoff` on those layouts: 9 views of each level pass their check |
 
 ## Release 1.2 work
 
@@ -119,10 +119,13 @@ Open:
 
 - The top's mutant check catches 25 of 30 (83.3%, bar 85%), with the
   same five survivors on 1a7bc23 and a6e82b8, so the top's run is
-  SIGNOFF OPEN with the row in tb/pending. None of the five can change an
-  output: `tile_pair.sv:385` is proved equivalent on the pair unit, and
-  four change no port under the frame schedule by reasoning (testbench
-  notes). The check tries no survivor for equivalence at this size.
+  SIGNOFF OPEN with a `tool:` row in tb/pending: at the top's size the
+  check tries no survivor for equivalence, though the tile's run of it
+  proves its own equivalent mutant. `make mutant-proof` (one of `make
+  signoff-own`'s checks) stands in for the one that can be proved: it
+  proves the survivor at `tile_pair.sv:385` equivalent on the pair unit,
+  which gives 25 of 29 (86.2%). The other four change no port under the
+  frame schedule by reasoning, not by proof (testbench notes).
 - The DRC deck ran on the sign-off command's sample of 10 um windows,
   and on release 1.1's layouts again with further seeds
   (runs/drc-windows): 146 of the tile's 153 windows in 13 runs and
@@ -189,7 +192,9 @@ its commit.
 ## Using it
 
 Tools needed: `signoff` (the project's sign-off; only its SIGNOFF PASS
-counts as signed off), Verilator 5, Yosys, OpenROAD with the ASAP7
+counts as signed off; where the command cannot serve the design the item
+stays open in a `tool:` row of a pending list and an own check stands in,
+today for the top's mutants, see Open), Verilator 5, Yosys, OpenROAD with the ASAP7
 platform, Python 3, and the synthesis, layout, simulation and equivalence
 tools that tools/README.rst names with their versions. Every command that
 names one of those tools lives in tools/.
