@@ -123,5 +123,10 @@ the top stays open on it (tb/pending). ``make signoff-own`` beside the
 top's run passed 23 of 23: flat timing of the top with its tiles +27.6 ps
 setup at SS, +24.0 ps hold at SS and +7.7 ps at FF in the functional mode;
 the grid budget (which read the top's power from runs/signoff.csv before
-this run wrote it) 0.68% on VDD and 0.62% on VSS. The layout picture of
-the routed top (doc/images) is this run's layout.
+this run wrote it) 0.68% on VDD and 0.62% on VSS. A second ``make
+signoff-own`` at 4 threads after the top's run, with ``make mutant-proof``
+added to its checks (commit 1fd6fa0), passed 24 of 24; its grid budget at
+the new 131.3 mW reads 0.69% on VDD and 0.63% on VSS, and the mutant
+proof took 13 s. ``make handoff`` on these layouts wrote 9 views of each
+level, and each passed its check. The layout picture of the routed top
+(doc/images) is this run's layout.

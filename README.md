@@ -31,8 +31,9 @@ on the same layouts (runs/power-ss) within the command's tolerances (2%
 of most figures). The last column comes from the record runs on the
 current RTL (runs/register-port-reset): both levels built from a6e82b8
 with the release 1.2 tile work, the tile's sign-off run (SIGNOFF PASS),
-the top's (SIGNOFF OPEN, its mutants pending) and `make signoff-own` (23
-of 23) beside it. They are not a release.
+the top's (SIGNOFF OPEN, its mutants pending), `make signoff-own` beside
+it (23 of 23) and again after it with the mutant proof among its checks
+(24 of 24). They are not a release.
 
 | Target | Specification | Release 1.1 run (unless named) | Record runs on a6e82b8 |
 | --- | --- | --- | --- |
@@ -46,7 +47,7 @@ of 23) beside it. They are not a release.
 | Flat top with tiles | same targets | +44.0 ps setup SS, +23.3 ps hold SS, +8.8 ps hold FF, both modes (`make signoff-own`) | +27.6 ps setup SS, +24.0 ps hold SS, +7.7 ps hold FF, both modes |
 | Tile clock tree | skew and clock-pin slew (60 ps) | own script: 14.1 ps skew, 46.7 ps slew at SS | 24.7 ps skew, 46.3 ps slew at SS |
 | Top clock | skew at the port registers | clk spread 52.4 ps over all 159,521 register clock pins (flat, SS) | clk spread 36.5 ps over all 144,545 register clock pins |
-| Static IR drop at SS | 1% in the tile, 2% at the top | tile 0.25% VDD, 0.28% VSS; top 1.84% VDD, 1.73% VSS (11.6 mV at `u_tile_14`) (sign-off); grid budget 0.79% VDD, 0.93% VSS (`make signoff-own`). Release 1.0 at TT (0.7 V): tile 0.25%, 0.29%; top 1.71%, 1.61% at the tiles' pins, 1.07% at the SRAM | tile 0.20% VDD, 0.18% VSS; top 1.26% VDD (7.96 mV at the SRAM), 1.22% VSS; grid budget 0.68% VDD, 0.62% VSS |
+| Static IR drop at SS | 1% in the tile, 2% at the top | tile 0.25% VDD, 0.28% VSS; top 1.84% VDD, 1.73% VSS (11.6 mV at `u_tile_14`) (sign-off); grid budget 0.79% VDD, 0.93% VSS (`make signoff-own`). Release 1.0 at TT (0.7 V): tile 0.25%, 0.29%; top 1.71%, 1.61% at the tiles' pins, 1.07% at the SRAM | tile 0.20% VDD, 0.18% VSS; top 1.26% VDD (7.96 mV at the SRAM), 1.22% VSS; grid budget 0.69% VDD, 0.63% VSS at the top's 131.3 mW |
 | Power at SS |  | tile 11.50 mW; top 203.2 mW with each tile at 11.50 mW and the SRAM's 3 mW (sign-off, workload run). Release 1.0 at TT: 13.17 and 232.0 mW | tile 6.94 mW; top 131.3 mW (workload 25,740 cycles, see Release 1.2 work) |
 | SLVT share | at most 25% | tile 7.0%, top 0% | tile 8.8%, top 0% |
 | Tile outline | 2:1 at 58%, at most 13,300 um2 | 81.432 x 162.864 um (13,262 um2), 58.1% at floorplan | 73.224 x 146.448 um (10,724 um2), 58.0% at floorplan |
@@ -215,10 +216,10 @@ places the top against the placed tile's views with its own checks and
 early sign-off, and proves the top's netlists equal to the RTL with the
 tiles and the SRAM as black boxes (`make top-eqcheck`).
 `CI_THREADS` (15 by default) is shared out between the two sign-off
-runs; the flow uses 8. A clean clone at 9a12975 passed 11 of 11 steps
-in 800 s (13.3 minutes) at 15 threads on an otherwise idle machine; the
-longest group is the top's bench, coverage and mutants run (800 s), and
-the two newest steps took 29 s (`bench-own`) and 36 s (`top-eqcheck`).
+runs; the flow uses 8. A clean clone at 731598a passed 11 of 11 steps
+in about 9.5 minutes at 15 threads, beside a `make handoff` at 4; the
+longest group is the top's bench, coverage and mutants run (568 s), and
+`bench-own` took 20 s and `top-eqcheck` 20 s.
 
 The sign-off of the whole design, outside CI:
 
@@ -253,7 +254,7 @@ your own before a long run.
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts and make includes by level |
 | tools/ | everything that names a particular tool |
-| signoff/ | sign-off configurations and locked limits (signoff/pending would list pending items; there are none now) |
+| signoff/ | sign-off configurations and locked limits (signoff/pending would list pending items; there are none now; the top's mutant row stands in tb/pending) |
 | designs/ | design descriptions for the sign-off command |
 | doc/ | specification, floorplan, design review |
 | runs/ | run table and run records |
