@@ -379,6 +379,12 @@ new sign-off, not only a new program.
 After ``rst_n`` alone the register port's master reads ``CTRL`` again,
 because a write in flight at the reset may have landed before or after it
 (Interface, Resets).
+The macros of releases 1.0 and 1.1 carry a write acknowledged before a
+core reset out a second time after it if the master still holds
+``cfg_req`` when the core leaves the reset (design review RST-1); with
+them, the master lowers ``cfg_req`` at the first rising ``cfg_clk`` edge
+at which it sees ``cfg_ack`` at 1. The RTL from a6e82b8 on takes any
+hold.
 
 Scan
 ----

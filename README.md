@@ -174,6 +174,10 @@ cover or cover only in part. The records of the run (this README, runs/,
 the sign-off excerpts) were committed after that commit and change no
 file that the build reads.
 
+No release holds the register port's handshake change (a6e82b8) or the
+release 1.2 tile work yet; the targets table gives the record runs on
+them beside release 1.1.
+
 Against 1.0, release 1.1 judges power and static drop at SS at both
 levels (1.0 judged them at the typical corner), counts each tile in the
 top's power at the tile's own run's figure instead of a stated 13.167 mW,
