@@ -15,7 +15,7 @@ CHECK_SYNTH_LOG = tools/hooks/check_log.sh synthesis
 CHECK_LAYOUT_LOG = tools/hooks/check_log.sh layout
 
 # Equivalence of a netlist or a placed database with the RTL
-EQUIVALENCE = tools/equivalence.sh
+EQUIVALENCE = THREADS=$(THREADS) tools/equivalence.sh
 
 # Four-state simulation: FILES.f and --top name the bench
 SIMULATE = poppy sim
