@@ -94,7 +94,7 @@ signoff-own:
 	$(OWN_CHECK) --name "scan shift, top" --figure '^scan shift' --log $(OWN_LOGS)/scan_top.log '$(OWN_SCAN_TOP)'; \
 	$(OWN_CHECK) --name "reset from X" --figure '^reset from X' --log $(OWN_LOGS)/reset_x.log '$(OWN_RESET)'; \
 	$(OWN_CHECK) --name "equivalence, top" --figure 'Verdict: ' --log $(OWN_LOGS)/eqcheck_top.log \
-	  '$(MAKE) --no-print-directory -o top-place top-eqcheck'; \
+	  '$(MAKE) --no-print-directory -o top-place top-eqcheck THREADS=$(OWN_THREADS)'; \
 	$(OWN_CHECK) --name "mutant proof, tile_pair.sv:385" --figure '^mutant proof, ' --log $(OWN_LOGS)/mutant_proof.log \
 	  '$(MAKE) --no-print-directory mutant-proof THREADS=$(OWN_THREADS)'; \
 	for run in $(BENCH_OWN_RUNS); do \
